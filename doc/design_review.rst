@@ -1,0 +1,153 @@
+Design review of the load-order checker plan
+============================================
+
+The plan was reviewed before design work by readers who had no part in it and got only the requirements and the plan. Each finding below is a failing case that they worked through the plan, with the fix that the specification carries and the test or run that covers it. A second round of cases, found by reading the plan and the requirements, follows the first. Changes made to the architecture after the review are listed last.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A snoop of line D reads the filter while the element of slot 11 (line D, already accepted) waits in a bank queue; the snoop misses and slot 11 keeps stale data.
+     - serious
+     - An element is performed at acceptance. Every snoop is compared in its cycle 2 with the lines of all accepted elements whose row is not yet written, and a match marks the pending entries of that set. The LSU re-reads an element whose line is invalidated or evicted before its acceptance.
+     - pipeline model; bench run ``test=review`` (snoop racing a queued allocation)
+   * - DR-2
+     - The squash boundary is undefined for an element in the pin register, a late replay intake, and a replay held in the output buffer.
+     - serious
+     - The squash covers every element at or after its slot accepted up to and including its effect edge. Elements in flight carry it. The LSU cancels what it has not handed over, and the checker purges its replay read stage and output.
+     - pipeline and message models; bench run ``test=review`` (squash in each cycle of an intake and of a replay, flush against both)
+   * - DR-3
+     - A full set squashes early slot 24, whose replay performs while an older slot is unperformed; it keeps no filter location and a later invalidation misses it.
+     - serious
+     - Every intake allocates. A full set with an early element squashes it again, and its replay is held until it is the oldest unperformed slot.
+     - pipeline model; bench run ``test=review`` (set filled with younger pending lines)
+   * - DR-4
+     - A lane rule tied slots to lanes; slots 4 and 8 on lanes 0 and 1 dropped slot 8.
+     - serious
+     - Any slot on any lane. Replay-bank writes go through the crossbar by slot bits [1:0], and a lane that loses waits.
+     - every random bench run (random lanes); ``test=review``
+   * - DR-5
+     - Ready stays high for one edge after a reset is asserted, and a transfer is taken into logic that is being cleared.
+     - serious
+     - Every ready and valid output is gated by the synchronized reset, which asserts asynchronously. Clock gates are forced on in reset. Each reset has a minimum length.
+     - bench run ``test=resets`` (assertion in every cycle of a handshake)
+   * - DR-6
+     - An outline sized from synthesis area leaves the routed design above 48%.
+     - serious
+     - The outline is sized from the projected routed cell area and fixed at RTL freeze from the first routed run.
+     - floorplan check on the placed trial; routed figure open until the first routed run
+   * - DR-7
+     - A 9-bit youngest number makes retired ways look busy again, giving 4 to 7% full-set events.
+     - moderate
+     - 24-bit sequence numbers, a 16-bit epoch with the slot.
+     - bench run ``test=fullset`` (full-set count against the reference model)
+   * - DR-8
+     - Parity is checked only on snoops, and an allocation rewrites a bad row with good parity.
+     - moderate
+     - Parity is checked on every read. A bad way is never freed or reused, is a hit for every snoop of its set, and is written back as read.
+     - bench run ``test=review`` (way corrupted through ``CONTROL.PARITY_INJECT``)
+   * - DR-9
+     - Four replay macros (112 um) do not fit in the south half of the west band.
+     - moderate
+     - Replay column in the lower 120 um of the west band, intake in the upper 85 um.
+     - floorplan check in CI
+   * - DR-10
+     - North and south pins were planned on horizontal layers.
+     - moderate
+     - West and east pins on M4 and M6, north and south pins on M5 and M7.
+     - floorplan check in CI (pin sides and layers)
+   * - DR-11
+     - The macros' Liberty already counts their clock energy, so adding the stated bank power double-counts about 30 mW.
+     - moderate
+     - Macro clocks are gated by use. Each bank's Liberty power on the workload is compared with its stated figure, and ``power.macro_mw`` is set only for a shortfall.
+     - open until the first full sign-off run
+   * - Note
+     - A snoop may wait for a bank whose allocation write is under way.
+     - note
+     - The write always follows its read in the next cycle, so the wait is one cycle at most.
+     - bench run ``test=latency``; goal ``bench_max_squash_latency_cycles``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A snoop tests "early" in its cycle 3. Slot 10 is accepted right after the snoop, so slot 11 no longer counts as early and its stale value retires.
+     - serious
+     - Early is judged against a snapshot of the oldest unperformed slot taken when the snoop is accepted, which can only be older than the truth.
+     - bench run ``test=review`` case 1; pipeline model
+   * - R2-2
+     - The oldest-match search starts from a live pointer that can move past a match, so the younger of two matches is squashed.
+     - serious
+     - The search starts from a copy of the retire pointer registered with the match vector. Candidates are early, so none can retire before the squash.
+     - bench run ``test=review`` case 2
+   * - R2-3
+     - An allocation that finishes after its element retired marks the slot's next element as tracked, and a later snoop of the new line misses.
+     - serious
+     - Each element carries its full sequence number, and the window ignores a result whose number is no longer live or whose element was flushed.
+     - bench run ``test=review`` case 3
+   * - R2-4
+     - The LSU's re-read rule named invalidations only, so an element held at intake across an L1 eviction retires stale.
+     - serious
+     - The LSU re-reads an element if its line is invalidated or evicted at any time between its L1 read and its acceptance.
+     - interface specification; bench LSU model; ``test=review`` case 4
+   * - R2-5
+     - The squash boundary differs by one edge between checker and LSU, so a replay handed over at the LSU's boundary edge is never replayed and retire stops.
+     - serious
+     - The boundary is the edge that ends the cycle in which ``lsu_squash_valid`` is high, and the checker squashes elements accepted at that edge too.
+     - bench run ``test=review`` case 5; pipeline model
+   * - R2-6
+     - After a parity error a snoop can hit two ways, but one location is broadcast.
+     - serious
+     - Each channel broadcasts bank, set and a 4-bit way mask, and an entry matches when its way's bit is set.
+     - bench run ``test=review`` case 6
+
+Changes to the architecture
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Case that led to the change
+     - Severity
+     - Change
+     - Covered by
+   * - A-1
+     - With the plan's three-cycle allocation (read, compare, write), a snoop can wait 2 cycles for scheduled writes and 1 more for the other channel, 9 cycles in all, past the core's 8-cycle replay window.
+     - serious
+     - An allocation compares and writes in its second cycle, so its write always follows its read. A snoop waits one cycle at most for a write, and no row needs forwarding.
+     - bench run ``test=latency``; pipeline model
+   * - A-2
+     - With two-entry snoop buffers and full-rate ready, a snoop queued behind another of its own channel that loses a bank collision reaches 9 or 10 cycles.
+     - serious
+     - Snoop ready is high only while the channel's buffer is empty, so a channel takes a snoop every two cycles at most and latency stays within 8 cycles.
+     - bench run ``test=latency`` (contended cases)
+   * - A-3
+     - A direct match of in-flight elements by slot needs a slot decoder per in-flight element per channel, about 7,000 gates each.
+     - moderate
+     - Entries hold their bankset from intake with a pending bit. A snoop's line compare against in-flight elements gives one pending-match bit, which matches the pending entries of the set.
+     - bench run ``test=review`` (DR-1 case)
+   * - A-4
+     - Nothing kept the ROB from retiring an element before a squash owed to it arrived.
+     - serious
+     - The interface states the ROB's retire rule: 8 cycles after the latest intake of the slot or an older one, and never while a squash names it.
+     - bench ROB model; every bench run

@@ -1,0 +1,264 @@
+Load-order checker specification
+================================
+
+The load-order checker watches the load elements that the vector LSU performs out of order. It records the cache line of every performed element in a snoop filter. When an L2 invalidation or an L1 eviction hits a line that an early-performed element has read, the checker squashes that element and every younger one and replays their addresses to the LSU.
+
+The rule that it protects is the producer/consumer property of "Verifying Transaction Ordering Properties in Unbounded Multi-Bus Networks" (Jones and Gopalakrishnan, FMCAD 2000, slide "Producer/Consumer property"). Once a load element observes a flag written after its data, a later-ordered element that reads that data must see the new value, however the elements were issued.
+
+The block is hardened as one flat level, ``load_order_checker``, in ASAP7 at 900 MHz. Ports, handshakes and registers are specified in the Load-order checker interface specification. This document gives the behaviour behind them, the pipelines, the floorplan and the clocking, and every number that verification needs.
+
+Parameters and sizes
+--------------------
+
+============================  ==============  ==============================================
+Item                          Value           Note
+============================  ==============  ==============================================
+``WINDOW_DEPTH``              256             192 to 256 allowed; slots stay 8 bits wide
+Intake lanes                  4               52-bit physical address, 8-bit slot
+Cache line                    64 bytes        line address = address bits [51:6], 46 bits
+Filter banks                  4               by line bits [1:0]; one ``fakeram7_64x256`` each
+Filter sets per bank          64              by line bits [7:2]
+Ways per set                  4               64 bits per way, 256 bits per row
+Replay banks                  4               by slot bits [1:0]; one ``fakeregfile_64x64`` each
+Replay words per bank         64              word = slot bits [7:2]
+Snoop channels                2               L2 invalidation, L1 eviction; 46-bit line
+Sequence number               24 bits         16-bit epoch and 8-bit slot
+Event counters                8               32 bits each
+============================  ==============  ==============================================
+
+A slot outside ``0`` to ``WINDOW_DEPTH-1`` is never valid. With ``WINDOW_DEPTH`` below 256 the replay banks use words 0 to ``WINDOW_DEPTH/4-1``, and ``WINDOW_DEPTH`` must then be a multiple of 4.
+
+Events and state
+----------------
+
+The window
+^^^^^^^^^^
+
+The element window holds one entry for every slot, in circular program order. The retire pointer names the oldest live slot, and every slot is live, from the retire pointer round to the slot before it. Slot order in this document is always this circular order: slot ``a`` is older than slot ``b`` when ``a`` comes first counting from the retire pointer.
+
+Each entry holds the following state, 15 flops.
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+state       2      idle, performed, squashed or replay issued
+hold        1      the entry was squashed because its filter set was full
+tracked     1      the entry's way in the filter holds its line
+pending     1      an intake of the entry has not finished its filter allocation
+bankset     8      line bits [7:0] of its element (bank and set)
+way         2      its way in the filter, valid while tracked
+==========  =====  ============================================================
+
+The state changes as follows.
+
+==================  ==========================  =========================================================
+Event               From                        To
+==================  ==========================  =========================================================
+intake              idle or replay issued       performed (squashed when a squash carries onto it)
+squash at S         performed or replay issued  squashed, for every slot at or after S
+replay presented    squashed                    replay issued
+flush at F          any                         idle, for every slot at or after F; tracked, pending and hold clear
+retire              any                         idle; tracked, pending and hold clear
+==================  ==========================  =========================================================
+
+An element is performed at the checker from the edge at which intake accepts it (valid and ready both high). An element is early while some older slot is not performed. An intake of an entry that is performed or squashed, an intake of a slot outside the window, and the second of two lanes that carry one slot in one cycle are errors. Such an element is dropped, it does not enter the filter or the replay banks, and it sets the sticky error ``ERROR.INTAKE``. The testbench asserts that legal traffic never sets it.
+
+Every intake writes the entry's bankset, sets pending and starts a filter allocation, whether it is the first intake of the slot or the intake of a replay. When the allocation finishes, the entry gets its way and tracked is set, or, when the set has no free way, tracked stays clear. Pending is then cleared. A replayed element whose entry is still tracked finds its line in the same way, because that way stays busy until the slot retires.
+
+The snoop filter
+^^^^^^^^^^^^^^^^
+
+Each filter bank is one ``fakeram7_64x256`` macro of 64 rows of 256 bits. Row ``s`` of bank ``b`` is the set of the lines whose bits [1:0] are ``b`` and bits [7:2] are ``s``. The row holds 4 ways, way ``w`` in bits [64w+63:64w].
+
+=========  =====  ==================================================================
+Bits       Width  Field
+=========  =====  ==================================================================
+[37:0]     38     tag, line bits [45:8]
+[38]       1      valid
+[62:39]    24     youngest pending sequence number: epoch in [62:47], slot in [46:39]
+[63]       1      parity: the exclusive OR of all 64 bits of the way is 0
+=========  =====  ==================================================================
+
+An all-zero way is invalid with good parity, so the clear sweep writes zeros.
+
+The requirements name a pending-element count in each way. The way keeps the youngest pending sequence number instead. A count must be decremented at every retire, which costs a bank read and a write for every retired element and halves the allocation rate that the banks can carry. Retire is in program order, so the last element of a way to retire is its youngest. The way is therefore free exactly when the retire pointer passes its youngest sequence number, which is when a count would reach zero.
+
+A sequence number is the slot with a 16-bit epoch that counts the window's turns. The retire pointer is kept in the same form, starting at epoch 0, slot 0, and its epoch increments when its slot wraps from ``WINDOW_DEPTH-1`` to 0. An element takes the retire pointer's epoch when its slot is at or after the retire pointer's slot, and the next epoch when it is below. A sequence number ``y`` is live against the retire pointer ``r`` when ``y.epoch = r.epoch`` and ``y.slot >= r.slot``, or ``y.epoch = r.epoch + 1`` (modulo 2^16) and ``y.slot < r.slot``. A way is busy while its youngest sequence number is live, and free otherwise. A stale number can make a way look busy for at most one turn of the window, and does so about once in 65,536 turns. A 9-bit number would make retired ways look busy again half of the time once the window has turned.
+
+Allocation reads the set, chooses a way and writes the whole row back, because the macro has no write mask.
+
+1. A way with bad parity is never a hit, never free and never changed. It is written back exactly as read, and the read sets ``ERROR.PARITY``.
+2. A valid way with good parity whose tag equals the line's is a hit. Its youngest number becomes the younger of its own, while live, and the element's.
+3. With no hit, the lowest free way with good parity is claimed: tag, valid set, youngest set to the element's number.
+4. Every other way with good parity that is valid and free is written back with valid clear. Ways that are neither changed nor cleared are written back as read.
+5. With no hit and no free way the set is full. An early element is then squashed at once, and its entry gets hold. An element that is not early is left untracked. The row is written back unchanged.
+
+Early, for the full-set decision, is judged against the oldest unperformed slot that the window presents in the compare cycle. ``CONTROL.PARITY_INJECT`` makes the next allocation write the way that it hits or claims with inverted parity, then clears itself, so that a test can corrupt a way through the interface.
+
+A snoop reads the set of its line. Way ``w`` is in the snoop's way mask when it has bad parity, or when it is valid with good parity and its tag equals the line's. A bad way is therefore a hit for every snoop of its set, and every entry that points at it is matched. The read sets ``ERROR.PARITY``.
+
+Snoop matching
+^^^^^^^^^^^^^^
+
+A snoop of line ``L`` accepted at edge ``T0`` matches the entries that are performed, early for this snoop, and either tracked at ``L``'s bankset in a way of the snoop's way mask, or pending at ``L``'s bankset while some element of line ``L`` is still on its way to the filter.
+
+For the second case, every snoop is compared in its cycle 2 with the lines of all accepted elements whose filter row has not been written: the elements in the intake lanes and in the bank queue of the snoop's bank. Each stays in that set from the edge that accepts it until the edge that writes its row. An equal line sets the snoop's pending match. Pending entries of the same bankset are then matched, which can include an element of another line of the same set that is also in flight. That extra squash is allowed.
+
+Early, for a snoop, is judged against a snapshot of the oldest unperformed slot taken when the snoop is accepted, and never against the live pointer. The window's value lags intake by up to three edges, so the snapshot can be older than the true oldest unperformed slot at ``T0`` and never younger. An element counts as early for the snoop when some older slot was not performed three edges before ``T0``. Every element that was accepted at or before ``T0`` while an older slot was not performed is counted.
+
+Squash
+^^^^^^
+
+The matches of both channels and the full-set squashes of every bank form one match vector per cycle. The squash slot ``S`` is its oldest slot, searched from a copy of the retire pointer taken with the vector. ``lsu_squash_valid`` and ``lsu_squash_slot`` are registered at the end of snoop cycle 6, and the squash takes effect at the next edge, the one that ends the cycle in which ``lsu_squash_valid`` is high.
+
+At that edge every performed or replay-issued entry at or after ``S`` becomes squashed. Every element at or after ``S`` accepted up to and including that edge is squashed too. Those still between the intake pins and the window carry the squash with them and reach their entries squashed. After that edge the LSU cancels every element at or after ``S`` that it has not handed over. A first issue it executes again itself, and a replay that it holds it drops, because the checker replays it again. At the same edge the replay engine drops every slot at or after ``S`` from its read stage and its output.
+
+Flush and retire
+^^^^^^^^^^^^^^^^
+
+A flush at slot ``F`` discards ``F`` and every younger slot, with no replay. It takes effect at the edge after the one that samples ``rob_flush_valid``. It covers every element at or after ``F`` accepted up to and including the sampling edge. Those still in the intake lanes and the bank queues leave the filter pipeline without updating their entries. A squash that takes effect at the same edge as the flush applies only to slots older than ``F``, both in the window and for the elements accepted at that edge. From the cycle after the flush takes effect, no squash or replay is presented for an element that the flush discarded. A squash or replay at or after ``F`` that is presented in the cycle in which the flush takes effect is dropped by the LSU.
+
+Retire frees ``rob_retire_count`` slots from the retire pointer, at the edge after the one that samples ``rob_retire_valid``. Retiring a slot that is not performed sets ``ERROR.RETIRE`` and frees it all the same. An allocation that finishes after its element has retired or been flushed updates no entry: every element carries its full sequence number, and the window ignores a result whose number is no longer live or whose element was flushed.
+
+The vector ROB must not retire a slot earlier than 8 cycles after the latest intake of that slot or of any older slot, nor in a cycle in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. Snoop-to-squash latency is at most 8 cycles, so every squash that a snoop owes is presented before its slot can retire.
+
+Replay
+^^^^^^
+
+Each intake writes its element's address into the replay bank of its slot (bank = slot bits [1:0], word = slot bits [7:2]). When two lanes in one cycle need one replay bank, one of them waits in its lane.
+
+The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. The presentation stops before such an entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
+
+Because a full set squashes only an early element, and its replay waits until it is no longer early, the oldest unperformed element can always perform. A full set therefore cannot deadlock the window, and an untracked element is never early.
+
+Pipelines
+---------
+
+Cycle ``n`` is the clock period that ends at edge ``n``. A value registered at edge ``n`` is seen in cycle ``n+1``.
+
+Intake
+^^^^^^
+
+=========  ===================================================================================
+Edge       Work
+=========  ===================================================================================
+A          element accepted into its lane's two-entry skid buffer at the pin
+A+1        entry checked and written (performed, or squashed when a squash carries onto it)
+A+2 on     element leaves its lane for its filter bank's queue and writes its replay word
+=========  ===================================================================================
+
+An element that is dropped as an error or by a flush leaves its lane at ``A+2`` without going further. The crossbar moves at most one element into each filter bank queue and one address into each replay bank per cycle. An element leaves its lane only when both its bank queue has room and its replay bank is free in that cycle, and lanes take turns.
+
+Allocation
+^^^^^^^^^^
+
+=========  ===================================================================================
+Cycle      Work
+=========  ===================================================================================
+1          bank granted; row read issued
+2          tag compare, parity check, way choice and new row at the macro's pins; row written at the end of the cycle
+3          entry update sent to the window; applied at the end of the cycle
+=========  ===================================================================================
+
+A bank performs one access per cycle, and an allocation's write always follows its read in the next cycle. An allocation therefore never reads a set that an earlier allocation has not yet written, and no row needs forwarding. Each bank carries one allocation every two cycles, so 4 banks carry 2 allocations per cycle with lines spread over the banks.
+
+Snoop to squash
+^^^^^^^^^^^^^^^
+
+Counted from the edge ``T0`` at which a snoop is accepted.
+
+=========  ===================================================================================
+Cycle      Work
+=========  ===================================================================================
+1          bank select; row read issued (snoops go before allocations)
+2          4-way tag compare and parity check at the bank's pins; line compare against every accepted element whose row is not yet written; way mask, bankset and pending match registered
+3          bankset and way mask broadcast to every entry, compared with its location, qualified by performed and early; match vector registered with a copy of the retire pointer
+4, 5       oldest candidate found in two steps (16 groups of 16, then the group), from the copied pointer
+6          ``lsu_squash_valid`` and ``lsu_squash_slot`` registered
+7          squash takes effect in the window and the replay engine
+=========  ===================================================================================
+
+Without contention the squash is registered 6 cycles after the snoop is accepted. A snoop waits at most one cycle for an allocation write that follows its read, and at most one more cycle when both channels need one bank, where L2 goes first. Snoop ``ready`` is high only while the channel's buffer is empty, so a channel takes at most one snoop every two cycles, no snoop waits behind another of its own channel, and an L1 snoop never loses two collisions in a row. The latency is therefore at most 8 cycles in every case. While a snoop waits for a bank, that bank starts no allocation.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  =====================================================
+Clock          Period       Domain
+=============  ===========  =====================================================
+``clk_core``   1,111 ps     everything but the request side of the register port
+``clk_reg``    10,000 ps    the register port's request side; asynchronous to ``clk_core``
+=============  ===========  =====================================================
+
+In scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` high. In functional mode (``func``) ``scan_en`` is low.
+
+Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. The synchronized reset resets the logic synchronously, because ASAP7's scan flops have no asynchronous reset, and every ready and valid output is gated by it so that it falls at once when the reset is asserted. Clock gates are forced on while their domain's reset is asserted, so that every synchronous reset sees its clock.
+
+==============  ============================  ==========================================================
+Reset           Minimum length                Clears
+==============  ============================  ==========================================================
+``rst_core_n``  4 cycles of ``clk_core``      window, filter pipelines, squash and replay engines, retire pointer, register file and the acknowledge side of the register port
+``rst_reg_n``   4 cycles of ``clk_reg``       request side of the register port
+==============  ============================  ==========================================================
+
+The clock of a domain must run while its reset is asserted. The minimum lengths leave two clock edges of margin beyond the synchronizer, so that every synchronously reset flop sees at least two edges with its reset asserted.
+
+After ``rst_core_n`` is released, the synchronized reset is released two edges later. The filter banks then write zeros to all 64 rows, one row per cycle in every bank, and the intake and snoop ``ready`` outputs stay low until this sweep ends, 64 cycles after the synchronized release. ``STATUS.READY`` is set at the same time. The retire pointer restarts at epoch 0, slot 0, with every entry idle. The LSU and the ROB must be reset with the core, since the window restarts empty.
+
+A reset of ``clk_reg``'s domain alone leaves the core running and its registers unchanged. A reset of the core alone leaves a register request waiting, and it is performed after the core's reset ends. The Load-order checker interface specification gives the outcomes cycle by cycle.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. There are 9 chains, 8 on ``clk_core`` and 1 on ``clk_reg``, so that no chain crosses a clock. The scan ports stand in the RTL with ``scan_out`` tied low and are stitched by placement order in the flow.
+
+The window is clock-gated in groups of four entries, and the event counters and the replay output in groups of their own. The filter macros' clock is gated by their access, and the replay macros' write clock by the write and read clock by the read, because the macros' Liberty charges 1.345 pJ on every clock edge whatever the enables say. Every clock gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
+
+Floorplan
+---------
+
+The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 145 um by 218 um. The outline is fixed at RTL freeze from the first routed run.
+
+============================  ==============================================================
+Region                        Contents
+============================  ==============================================================
+east column                   the four filter macros, north to south, R0, pins facing west
+strip west of the column      each bank's scheduler, compare and row logic in front of its pins
+north-east corner             snoop buffers, near the north pins of rev A and the east pins of rev B
+center                        element window, match compare, squash select
+west band, upper 85 um        intake lanes and crossbar
+west band, lower 120 um       squash output, replay macros (a 112 um column), pins facing west
+south                         retire unit, register file, register port, clock entry, scan ports
+============================  ==============================================================
+
+Pins on the west and east edges use the horizontal layers M4 and M6. Pins on the north and south edges use the vertical layers M5 and M7. The west edge carries 502 pins over 218 um on two layers, a pitch of about 0.87 um per layer, or 18 M4 tracks and 13 M6 tracks. Signals route on M1 to M7, and M8 and M9 carry power alone.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help.
+
+=================  ========  ========  ============================
+Interface          Rev A     Rev B     Left inside the block, rev B
+=================  ========  ========  ============================
+LSU (west)         611 ps    722 ps    389 ps
+snoop              500 ps    556 ps    555 ps
+retire             444 ps    444 ps    667 ps
+register port      4.0 ns    4.0 ns    6.0 ns
+scan, and every
+port in shift      40%       40%
+=================  ========  ========  ============================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells.
+
+Verification numbers
+--------------------
+
+=======================================  =========================================
+Figure                                   Required
+=======================================  =========================================
+sustained allocations per cycle          2.0 or more, no snoops, lines spread over the banks
+snoop-to-squash latency                  8 cycles or fewer without contention (6 by design)
+clear sweep after core reset             64 cycles
+intake error on legal traffic            never
+=======================================  =========================================
