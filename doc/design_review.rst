@@ -151,3 +151,98 @@ Changes to the architecture
      - serious
      - The interface states the ROB's retire rule: 8 cycles after the latest intake of the slot or an older one, and never while a squash names it.
      - bench ROB model; every bench run
+
+Review of the specification
+---------------------------
+
+The specification, with the changes A-1 to A-4, was reviewed the same way, by a reader who had no part in it and got only the requirements and the two specification documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A flush at slot 10 takes effect while the window still presents 40 as the oldest unperformed slot. A snoop accepted then, and an element of slot 15 accepted with it, is not counted as early, and slot 15 retires stale.
+     - serious
+     - The window presents at once the effect of every flush and squash that has taken effect, until its own value catches up.
+     - bench run ``test=review`` (snoop right after a flush); pipeline model
+   * - S-2
+     - The retire rule asked the ROB to react to ``lsu_squash_valid`` in the same cycle, which the 611 ps output and 444 ps input budgets leave no time for.
+     - serious
+     - The ROB reacts in the cycle after the squash is seen, and retires no slot earlier than 12 cycles after the latest intake of it or an older slot, which also covers squashes that are only allowed.
+     - bench ROB model; every bench run
+   * - S-3
+     - A replay handed back at the effect edge of a squash that covers it found its entry already squashed and was counted as an intake error.
+     - moderate
+     - An entry squashed at the very edge that accepted its element is a legal intake and stays squashed.
+     - bench run ``test=review`` case 5
+   * - S-4
+     - An old element read from its bank in the flush's effect cycle wrote its way into the new element of the same slot, clearing its pending bit before the new allocation.
+     - moderate
+     - A flush kills every element at or after its slot that a lane or bank holds at the effect edge, in a queue, a read or a compare.
+     - bench run ``test=review`` (flush against allocations in flight)
+   * - S-5
+     - After reset every way's youngest number (0,0) is live, so every set looked full until slot 0 retired.
+     - moderate
+     - A way with its valid bit clear is free.
+     - every bench run (no full-set squash at start in ``test=workload``)
+   * - S-6
+     - ``reg_ack`` could rise from an acknowledge already in its synchronizer while the core was in reset, and the write was then undone.
+     - moderate
+     - The core reset is synchronized into ``clk_reg`` and holds ``reg_ack`` low and clears the acknowledge synchronizer.
+     - bench run ``test=resets``
+   * - S-7
+     - Snoops of both channels to one bank in every cycle starve its allocations, and intake and retire stop for as long as the stream lasts.
+     - moderate
+     - While an allocation has waited 4 cycles for its bank, both snoop ready outputs fall until it has read its row.
+     - bench run ``test=latency`` (snoop stream to one bank)
+   * - S-8
+     - A squash that was only allowed could name a slot that had just retired.
+     - moderate
+     - The 12-cycle retire rule of S-2 rules it out, and a squash of a retired slot is dropped.
+     - bench run ``test=random``
+   * - S-9
+     - A registered ``lsu_replay_ready`` lets the LSU take one beat twice.
+     - moderate
+     - ``lsu_replay_ready`` drives the output's load enable directly, the one port of the LSU interface that is not registered.
+     - bench run ``test=random`` (replay ready stalls)
+   * - S-10
+     - 145 by 218 um is 31,610 um2, which gives 47.2%, not 48%.
+     - moderate
+     - The core is about 144 by 216 um.
+     - floorplan check in CI
+   * - S-11
+     - The specification had no power plan against the stated macro power and the 3% limit.
+     - moderate
+     - The specification's section Power grid gives the grid, the feed points and the drop estimate.
+     - open until the first full sign-off run
+   * - S-12
+     - A squashed entry whose intake still waited in a lane could be skipped by the replay position.
+     - note
+     - The presentation stops before such an entry and the position waits there.
+     - bench run ``test=review`` case 5
+   * - S-13
+     - The owed and allowed definitions of early disagreed between the two documents.
+     - note
+     - Both now state that the squash is owed when an older slot was not performed at ``T0`` and allowed when one was performed at ``T0-2`` or later.
+     - reference model in the testbench
+   * - S-14
+     - The reset release takes 66 or 67 edges, not exactly 66.
+     - note
+     - Stated as 66 or 67.
+     - bench run ``test=resets``
+   * - S-15
+     - Two allocations per cycle is the ceiling, so the measurement must leave out fill and drain.
+     - note
+     - The workload run measures over a stated steady-state window.
+     - bench run ``test=workload``
+   * - S-16
+     - The plan did not name the corners for setup and hold.
+     - note
+     - Setup at SS, hold at SS and FF.
+     - sign-off configuration

@@ -53,7 +53,7 @@ A lane transfers an element at an edge at which ``lsu_ld_valid[n]`` and ``lsu_ld
 
 Before handing an element over, the LSU must read it again if its line is invalidated or evicted at any time between its L1 read and the edge at which the checker accepts it. A snoop that the checker accepts at the same edge as an element of its line covers that element.
 
-An element of a slot may be handed over when the slot's entry is idle (a first issue) or replay issued (after its replay has been taken on the replay port). Every other intake is an error, counted in ``ERROR.INTAKE`` and dropped.
+An element of a slot may be handed over when the slot's entry is idle (a first issue) or replay issued (after its replay has been taken on the replay port). It stays legal when a squash that takes effect at the very edge of the handover covers it. Every other intake is an error, counted in ``ERROR.INTAKE`` and dropped.
 
 ===========================================================  ==============================================================
 Requests that meet                                           Outcome
@@ -67,14 +67,14 @@ an intake of slot ``s`` at the sampling edge of a flush at   the element is disc
 ``F`` at or before ``s``
 ===========================================================  ==============================================================
 
-``lsu_ld_ready`` is low while ``rst_core_n`` is asserted, and until the clear sweep ends, 64 cycles after the synchronized release (66 edges after ``rst_core_n`` rises).
+``lsu_ld_ready`` is low while ``rst_core_n`` is asserted, and until the clear sweep ends, 64 cycles after the synchronized release (66 or 67 edges after ``rst_core_n`` rises).
 
 Snoop
 -----
 
 Each channel transfers a snoop at an edge at which its ``valid`` and ``ready`` are both high. ``ready`` is high only while the channel's buffer is empty, so a channel takes at most one snoop every two cycles. A snoop of line ``L`` accepted at edge ``T0`` covers every element of line ``L`` accepted at or before ``T0``. If such an element was early, the checker squashes it or an older slot, and ``lsu_squash_valid`` is registered within 8 cycles of ``T0``, 6 without contention. Elements of line ``L`` accepted after ``T0`` may be squashed too, and elements of other lines in the same filter set that are still in flight at the snoop's compare may be squashed.
 
-"Early" here means that some slot older than the element had not been performed at ``T0``. The checker may also count an element as early when an older slot was performed only at ``T0-2`` or later.
+"Early" here means that some slot older than the element had not been performed at ``T0``. The checker may also count an element as early when an older slot was performed only at ``T0-2`` or later. While an allocation has waited 4 cycles or more for its bank, both snoop ``ready`` outputs are low until it has read its row.
 
 ===========================================================  ==============================================================
 Requests that meet                                           Outcome
@@ -102,14 +102,14 @@ Squashes can come in consecutive cycles, in any slot order. A later squash of an
 Replay
 ------
 
-A replay beat is transferred at an edge at which some bit of ``lsu_replay_valid`` and ``lsu_replay_ready`` are both high. Lane ``n`` of a beat carries slot ``{word, n}`` of one word, so the valid lanes of a beat are consecutive slots of one word. Beats come in replay order from the oldest squashed slot. The LSU executes each replayed element again and hands it over on any intake lane. The replayed address is the one taken at the element's last intake. A beat that is presented is held until it is taken, except that a squash or flush removes lanes at or after its slot at the edge at which it takes effect.
+A replay beat is transferred at an edge at which some bit of ``lsu_replay_valid`` and ``lsu_replay_ready`` are both high. Lane ``n`` of a beat carries slot ``{word, n}`` of one word, so the valid lanes of a beat are consecutive slots of one word. Beats come in replay order from the oldest squashed slot. The LSU executes each replayed element again and hands it over on any intake lane. The replayed address is the one taken at the element's last intake. A beat that is presented is held until it is taken, except that a squash or flush removes lanes at or after its slot at the edge at which it takes effect. ``lsu_replay_ready`` is not registered: a beat taken at an edge is replaced by the next beat, or by no valid lane, from that edge on, so the LSU may hold ``lsu_replay_ready`` high.
 
 A replay of a slot squashed because its filter set was full is presented only once every older slot has been performed.
 
 Retire and flush
 ----------------
 
-``rob_retire_valid`` high at an edge retires ``rob_retire_count`` slots, 1 to 7, from the oldest. The retire takes effect at the next edge. The ROB must not retire a slot earlier than 8 cycles after the latest intake of that slot or of any older slot, nor in a cycle in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. Retiring a slot that is not performed sets ``ERROR.RETIRE``.
+``rob_retire_valid`` high at an edge retires ``rob_retire_count`` slots, 1 to 7, from the oldest. The retire takes effect at the next edge. The ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot (a retire sampled at edge ``R`` needs every such intake at or before ``R-12``), nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. Retiring a slot that is not performed sets ``ERROR.RETIRE``.
 
 ``rob_flush_valid`` high at an edge ``Fe`` discards ``rob_flush_slot``, ``F``, and every younger slot. The flush takes effect at ``Fe+1``.
 
@@ -152,7 +152,7 @@ Case                                             Outcome
 ``rst_core_n`` released                          the synchronized reset is released 2 edges later; the clear sweep runs 64 cycles; then the ready outputs rise and ``STATUS.READY`` is set. An intake or snoop offered in the first cycle after the release waits until then.
 ``rst_reg_n`` asserted                           ``reg_ack`` falls at once. A request in progress is abandoned; a write whose request had reached ``clk_core`` may or may not be performed. The core keeps running and its registers keep their values.
 ``rst_reg_n`` released                           the port takes a new request once its own reset is released (2 ``clk_reg`` edges) and the core side has lowered its acknowledge of any abandoned request.
-``rst_core_n`` asserted during a register access  the request is held and is performed after the core's reset ends, on the reset register values; an access acknowledged before the reset is undone by it.
+``rst_core_n`` asserted during a register access  ``reg_ack`` stays low while the core is in reset, because the core reset is also synchronized into ``clk_reg`` and clears the acknowledge synchronizer. The request is held and is performed after the core's reset ends, on the reset register values; an access acknowledged before the reset is undone by it.
 both resets together                             both sides start from their reset values.
 ===============================================  ==============================================================
 

@@ -61,7 +61,7 @@ flush at F          any                         idle, for every slot at or after
 retire              any                         idle; tracked, pending and hold clear
 ==================  ==========================  =========================================================
 
-An element is performed at the checker from the edge at which intake accepts it (valid and ready both high). An element is early while some older slot is not performed. An intake of an entry that is performed or squashed, an intake of a slot outside the window, and the second of two lanes that carry one slot in one cycle are errors. Such an element is dropped, it does not enter the filter or the replay banks, and it sets the sticky error ``ERROR.INTAKE``. The testbench asserts that legal traffic never sets it.
+An element is performed at the checker from the edge at which intake accepts it (valid and ready both high). An element is early while some older slot is not performed. An intake of an entry that is performed, or that was squashed before the edge that accepts the element, an intake of a slot outside the window, and the second of two lanes that carry one slot in one cycle are errors. Such an element is dropped, it does not enter the filter or the replay banks, and it sets the sticky error ``ERROR.INTAKE``. The testbench asserts that legal traffic never sets it.
 
 Every intake writes the entry's bankset, sets pending and starts a filter allocation, whether it is the first intake of the slot or the intake of a replay. When the allocation finishes, the entry gets its way and tracked is set, or, when the set has no free way, tracked stays clear. Pending is then cleared. A replayed element whose entry is still tracked finds its line in the same way, because that way stays busy until the slot retires.
 
@@ -83,7 +83,7 @@ An all-zero way is invalid with good parity, so the clear sweep writes zeros.
 
 The requirements name a pending-element count in each way. The way keeps the youngest pending sequence number instead. A count must be decremented at every retire, which costs a bank read and a write for every retired element and halves the allocation rate that the banks can carry. Retire is in program order, so the last element of a way to retire is its youngest. The way is therefore free exactly when the retire pointer passes its youngest sequence number, which is when a count would reach zero.
 
-A sequence number is the slot with a 16-bit epoch that counts the window's turns. The retire pointer is kept in the same form, starting at epoch 0, slot 0, and its epoch increments when its slot wraps from ``WINDOW_DEPTH-1`` to 0. An element takes the retire pointer's epoch when its slot is at or after the retire pointer's slot, and the next epoch when it is below. A sequence number ``y`` is live against the retire pointer ``r`` when ``y.epoch = r.epoch`` and ``y.slot >= r.slot``, or ``y.epoch = r.epoch + 1`` (modulo 2^16) and ``y.slot < r.slot``. A way is busy while its youngest sequence number is live, and free otherwise. A stale number can make a way look busy for at most one turn of the window, and does so about once in 65,536 turns. A 9-bit number would make retired ways look busy again half of the time once the window has turned.
+A sequence number is the slot with a 16-bit epoch that counts the window's turns. The retire pointer is kept in the same form, starting at epoch 0, slot 0, and its epoch increments when its slot wraps from ``WINDOW_DEPTH-1`` to 0. An element takes the retire pointer's epoch when its slot is at or after the retire pointer's slot, and the next epoch when it is below. A sequence number ``y`` is live against the retire pointer ``r`` when ``y.epoch = r.epoch`` and ``y.slot >= r.slot``, or ``y.epoch = r.epoch + 1`` (modulo 2^16) and ``y.slot < r.slot``. A way is free when its valid bit is clear or its youngest sequence number is not live, and busy otherwise. A stale number can make a way look busy for at most one turn of the window, and does so about once in 65,536 turns. A 9-bit number would make retired ways look busy again half of the time once the window has turned.
 
 Allocation reads the set, chooses a way and writes the whole row back, because the macro has no write mask.
 
@@ -104,30 +104,30 @@ A snoop of line ``L`` accepted at edge ``T0`` matches the entries that are perfo
 
 For the second case, every snoop is compared in its cycle 2 with the lines of all accepted elements whose filter row has not been written: the elements in the intake lanes and in the bank queue of the snoop's bank. Each stays in that set from the edge that accepts it until the edge that writes its row. An equal line sets the snoop's pending match. Pending entries of the same bankset are then matched, which can include an element of another line of the same set that is also in flight. That extra squash is allowed.
 
-Early, for a snoop, is judged against a snapshot of the oldest unperformed slot taken when the snoop is accepted, and never against the live pointer. The window's value lags intake by up to three edges, so the snapshot can be older than the true oldest unperformed slot at ``T0`` and never younger. An element counts as early for the snoop when some older slot was not performed three edges before ``T0``. Every element that was accepted at or before ``T0`` while an older slot was not performed is counted.
+Early, for a snoop, is judged against a snapshot of the oldest unperformed slot taken when the snoop is accepted, and never against the live pointer. The window's value lags intake by up to three edges, so the snapshot can be older than the true oldest unperformed slot at ``T0``. It is never younger, because the window presents at once the effect of every flush and squash that has taken effect, before its own state has caught up. An element accepted at or before ``T0`` is therefore always counted as early when some older slot was not performed at ``T0`` (the squash is owed), and may be counted when some older slot was performed only at ``T0-2`` or later (the squash is allowed).
 
 Squash
 ^^^^^^
 
 The matches of both channels and the full-set squashes of every bank form one match vector per cycle. The squash slot ``S`` is its oldest slot, searched from a copy of the retire pointer taken with the vector. ``lsu_squash_valid`` and ``lsu_squash_slot`` are registered at the end of snoop cycle 6, and the squash takes effect at the next edge, the one that ends the cycle in which ``lsu_squash_valid`` is high.
 
-At that edge every performed or replay-issued entry at or after ``S`` becomes squashed. Every element at or after ``S`` accepted up to and including that edge is squashed too. Those still between the intake pins and the window carry the squash with them and reach their entries squashed. After that edge the LSU cancels every element at or after ``S`` that it has not handed over. A first issue it executes again itself, and a replay that it holds it drops, because the checker replays it again. At the same edge the replay engine drops every slot at or after ``S`` from its read stage and its output.
+At that edge every performed or replay-issued entry at or after ``S`` becomes squashed. Every element at or after ``S`` accepted up to and including that edge is squashed too. Those still between the intake pins and the window carry the squash with them and reach their entries squashed. Such an element is a legal intake even though its entry is already squashed when it arrives, because the squash took effect at the edge that accepted it. A squash whose slot has retired before the squash is registered is dropped. After that edge the LSU cancels every element at or after ``S`` that it has not handed over. A first issue it executes again itself, and a replay that it holds it drops, because the checker replays it again. At the same edge the replay engine drops every slot at or after ``S`` from its read stage and its output.
 
 Flush and retire
 ^^^^^^^^^^^^^^^^
 
-A flush at slot ``F`` discards ``F`` and every younger slot, with no replay. It takes effect at the edge after the one that samples ``rob_flush_valid``. It covers every element at or after ``F`` accepted up to and including the sampling edge. Those still in the intake lanes and the bank queues leave the filter pipeline without updating their entries. A squash that takes effect at the same edge as the flush applies only to slots older than ``F``, both in the window and for the elements accepted at that edge. From the cycle after the flush takes effect, no squash or replay is presented for an element that the flush discarded. A squash or replay at or after ``F`` that is presented in the cycle in which the flush takes effect is dropped by the LSU.
+A flush at slot ``F`` discards ``F`` and every younger slot, with no replay. It takes effect at the edge after the one that samples ``rob_flush_valid``. It covers every element at or after ``F`` accepted up to and including the sampling edge. Every such element that a lane or a bank holds at the effect edge, in a lane buffer, a bank queue, a row read or a compare, is killed and updates no entry. A squash that takes effect at the same edge as the flush applies only to slots older than ``F``, both in the window and for the elements accepted at that edge. From the cycle after the flush takes effect, no squash or replay is presented for an element that the flush discarded. A squash or replay at or after ``F`` that is presented in the cycle in which the flush takes effect is dropped by the LSU.
 
 Retire frees ``rob_retire_count`` slots from the retire pointer, at the edge after the one that samples ``rob_retire_valid``. Retiring a slot that is not performed sets ``ERROR.RETIRE`` and frees it all the same. An allocation that finishes after its element has retired or been flushed updates no entry: every element carries its full sequence number, and the window ignores a result whose number is no longer live or whose element was flushed.
 
-The vector ROB must not retire a slot earlier than 8 cycles after the latest intake of that slot or of any older slot, nor in a cycle in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. Snoop-to-squash latency is at most 8 cycles, so every squash that a snoop owes is presented before its slot can retire.
+The vector ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot, nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. The ROB can therefore act on a registered copy of the squash. The 12 cycles cover the worst case: an element counted early because an older slot was performed at ``T0-2``, a squash registered 8 cycles after ``T0`` and seen in the next cycle, and the ROB's registered reaction one cycle later. No squash, owed or allowed, can then name a slot that retires before the squash has taken effect.
 
 Replay
 ^^^^^^
 
 Each intake writes its element's address into the replay bank of its slot (bank = slot bits [1:0], word = slot bits [7:2]). When two lanes in one cycle need one replay bank, one of them waits in its lane.
 
-The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. The presentation stops before such an entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
+The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. In both cases the presentation stops before the entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
 
 Because a full set squashes only an early element, and its replay waits until it is no longer early, the oldest unperformed element can always perform. A full set therefore cannot deadlock the window, and an untracked element is never early.
 
@@ -178,7 +178,7 @@ Cycle      Work
 7          squash takes effect in the window and the replay engine
 =========  ===================================================================================
 
-Without contention the squash is registered 6 cycles after the snoop is accepted. A snoop waits at most one cycle for an allocation write that follows its read, and at most one more cycle when both channels need one bank, where L2 goes first. Snoop ``ready`` is high only while the channel's buffer is empty, so a channel takes at most one snoop every two cycles, no snoop waits behind another of its own channel, and an L1 snoop never loses two collisions in a row. The latency is therefore at most 8 cycles in every case. While a snoop waits for a bank, that bank starts no allocation.
+Without contention the squash is registered 6 cycles after the snoop is accepted. A snoop waits at most one cycle for an allocation write that follows its read, and at most one more cycle when both channels need one bank, where L2 goes first. Snoop ``ready`` is high only while the channel's buffer is empty, so a channel takes at most one snoop every two cycles, no snoop waits behind another of its own channel, and an L1 snoop never loses two collisions in a row. The latency is therefore at most 8 cycles in every case. While a snoop waits for a bank, that bank starts no allocation. So that a stream of snoops to one bank cannot starve its allocations, both snoop ``ready`` outputs fall while an allocation has waited 4 cycles or more for its bank, until that allocation has read its row. Snoops already accepted finish within their bound, and the bank is then free for the allocation.
 
 Clocks, resets and modes
 ------------------------
@@ -203,7 +203,7 @@ Reset           Minimum length                Clears
 
 The clock of a domain must run while its reset is asserted. The minimum lengths leave two clock edges of margin beyond the synchronizer, so that every synchronously reset flop sees at least two edges with its reset asserted.
 
-After ``rst_core_n`` is released, the synchronized reset is released two edges later. The filter banks then write zeros to all 64 rows, one row per cycle in every bank, and the intake and snoop ``ready`` outputs stay low until this sweep ends, 64 cycles after the synchronized release. ``STATUS.READY`` is set at the same time. The retire pointer restarts at epoch 0, slot 0, with every entry idle. The LSU and the ROB must be reset with the core, since the window restarts empty.
+After ``rst_core_n`` is released, the synchronized reset is released two or three edges later, depending on where the release falls against the clock. The filter banks then write zeros to all 64 rows, one row per cycle in every bank, and the intake and snoop ``ready`` outputs stay low until this sweep ends, 64 cycles after the synchronized release. ``STATUS.READY`` is set at the same time. The retire pointer restarts at epoch 0, slot 0, with every entry idle. The LSU and the ROB must be reset with the core, since the window restarts empty.
 
 A reset of ``clk_reg``'s domain alone leaves the core running and its registers unchanged. A reset of the core alone leaves a register request waiting, and it is performed after the core's reset ends. The Load-order checker interface specification gives the outcomes cycle by cycle.
 
@@ -217,7 +217,7 @@ The window is clock-gated in groups of four entries, and the event counters and 
 Floorplan
 ---------
 
-The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 145 um by 218 um. The outline is fixed at RTL freeze from the first routed run.
+The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 144 um by 216 um at 3:2. The outline is fixed at RTL freeze from the first routed run.
 
 ============================  ==============================================================
 Region                        Contents
@@ -231,12 +231,12 @@ west band, lower 120 um       squash output, replay macros (a 112 um column), pi
 south                         retire unit, register file, register port, clock entry, scan ports
 ============================  ==============================================================
 
-Pins on the west and east edges use the horizontal layers M4 and M6. Pins on the north and south edges use the vertical layers M5 and M7. The west edge carries 502 pins over 218 um on two layers, a pitch of about 0.87 um per layer, or 18 M4 tracks and 13 M6 tracks. Signals route on M1 to M7, and M8 and M9 carry power alone.
+Pins on the west and east edges use the horizontal layers M4 and M6. Pins on the north and south edges use the vertical layers M5 and M7. The west edge carries 502 pins over 216 um on two layers, a pitch of about 0.86 um per layer, or 17 M4 tracks and 13 M6 tracks. Signals route on M1 to M7, and M8 and M9 carry power alone.
 
 Budgets
 -------
 
-Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help.
+Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which drives the load enable of the replay output flops and its skid entry directly, because a registered ready would let the LSU take a beat twice. That path is a buffer tree and a multiplexer, well inside the 389 ps.
 
 =================  ========  ========  ============================
 Interface          Rev A     Rev B     Left inside the block, rev B
@@ -249,7 +249,7 @@ scan, and every
 port in shift      40%       40%
 =================  ========  ========  ============================
 
-Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with TT for power and IR drop. Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells.
 
 Verification numbers
 --------------------
