@@ -1,0 +1,120 @@
+# Load-order checker build
+
+SHELL := /bin/bash
+
+include flow/settings.mk
+
+export FLOW_OUT ?= build/flow
+export FLOW_SCRATCH ?= build/flow-scratch
+LOG = $(FLOW_OUT)/logs
+STAMP = python3 flow/stamp.py
+OPENROAD = openroad -no_init -no_splash -exit
+OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
+
+# RTL from the design description
+RTL_FILES ?= $(shell python3 flow/design_files.py $(DESIGN_JSON) files)
+RTL_INCLUDES ?= $(shell python3 flow/design_files.py $(DESIGN_JSON) inc)
+export RTL_FILES RTL_INCLUDES
+
+# Kit views at run time
+# The kit ships most Liberty files compressed. They are expanded under the
+# build folder because ABC reads only plain files.
+LIB_OUT = $(FLOW_OUT)/lib
+vt_tags = $(patsubst %VT,%,$(KIT_VT))
+kit_libs = $(foreach vt,$(KIT_VT),$(addprefix $(LIB_OUT)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib INVBUF_$(vt)_$(1)_nldm_220122.lib OA_$(vt)_$(1)_nldm_211120.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib SEQ_$(vt)_$(1)_nldm_220123.lib))
+export LIBS_SS = $(call kit_libs,SS)
+export LIBS_FF = $(call kit_libs,FF)
+export LIBS_TT = $(call kit_libs,TT)
+export MACRO_LIBS = $(foreach macro,$(KIT_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+export KIT_LEFS = $(KIT_TECH_LEF) $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SYNTH_LIBERTY = $(LIBS_SS) $(MACRO_LIBS)
+export SYNTH_SEQ_LIBERTY = $(LIB_OUT)/asap7sc7p5t_SEQ_$(firstword $(KIT_VT))_SS_nldm_220123.lib
+
+$(LIB_OUT)/%.lib:
+	@mkdir -p $(LIB_OUT)
+	@if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gzip -dc $(KIT_LIB_DIR)/$*.lib.gz > $@.part; \
+	  else cp $(KIT_LIB_DIR)/$*.lib $@.part; fi && mv $@.part $@
+
+.PHONY: libs
+libs: $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+
+# Stage inputs shared by every OpenROAD stage
+OPENROAD_INPUTS = flow/common.tcl $(KIT_LEFS) $(LIBS_SS) $(MACRO_LIBS) $(KIT_TRACKS) $(KIT_RC)
+OPENROAD_VARS = --prefixes KIT_ --vars DESIGN FLOW_THREADS --tools "openroad -version"
+
+.PHONY: synth floorplan macros pdn pins scan place place-report
+
+synth: libs
+	@mkdir -p $(FLOW_OUT) $(LOG)
+	@if [ -z "$(strip $(RTL_FILES))" ]; then echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; fi
+	@$(STAMP) $(FLOW_OUT)/1_synth.stamp --log $(LOG)/1_synth.log \
+	  --inputs flow/synth.tcl flow/synth_report.py $(RTL_FILES) $(SYNTH_LIBERTY) \
+	  --prefixes SYNTH_ KIT_ --vars DESIGN RTL_FILES RTL_INCLUDES --tools "yosys -V" \
+	  --outputs $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth.rpt $(FLOW_OUT)/1_synth_synchronizers.txt \
+	  -- sh -c 'yosys -c flow/synth.tcl && python3 flow/synth_report.py $(FLOW_OUT)/1_synth_stat.json $(DESIGN) $(FLOW_OUT)/1_synth.rpt $(MACRO_LIBS)'
+	@cat $(FLOW_OUT)/1_synth.rpt
+
+floorplan: synth
+	@$(STAMP) $(FLOW_OUT)/2_floorplan.stamp --log $(LOG)/2_floorplan.log \
+	  --inputs flow/floorplan.tcl $(OPENROAD_INPUTS) $(FLOW_OUT)/1_synth.v \
+	  --prefixes FLOORPLAN_ MACRO_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
+
+macros: floorplan
+	@$(STAMP) $(FLOW_OUT)/3_macros.stamp --log $(LOG)/3_macros.log \
+	  --inputs flow/macros.tcl $(OPENROAD_INPUTS) $(FLOW_OUT)/2_floorplan.odb \
+	  --prefixes MACRO_ FLOORPLAN_TAP $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/3_macros.odb -- $(OPENROAD) flow/macros.tcl
+
+pdn: macros
+	@$(STAMP) $(FLOW_OUT)/4_pdn.stamp --log $(LOG)/4_pdn.log \
+	  --inputs flow/pdn.tcl $(OPENROAD_INPUTS) $(FLOW_OUT)/3_macros.odb \
+	  --prefixes PDN_ MACRO_HALO $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/4_pdn.odb -- $(OPENROAD) flow/pdn.tcl
+
+pins: pdn
+	@$(STAMP) $(FLOW_OUT)/5_pins.stamp --log $(LOG)/5_pins.log \
+	  --inputs flow/pins.py $(KIT_LEFS) $(FLOW_OUT)/4_pdn.odb \
+	  --prefixes PINS_ MACRO_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/5_pins.odb -- $(OPENROAD_PYTHON) flow/pins.py
+
+scan: pins
+	@$(STAMP) $(FLOW_OUT)/6_scan.stamp --log $(LOG)/6_scan.log \
+	  --inputs flow/scan.py $(KIT_LEFS) $(FLOW_OUT)/5_pins.odb $(FLOW_OUT)/1_synth_synchronizers.txt \
+	  --prefixes SCAN_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/6_scan.odb -- $(OPENROAD_PYTHON) flow/scan.py
+
+place: scan
+	@$(STAMP) $(FLOW_OUT)/7_place.stamp --log $(LOG)/7_place.log \
+	  --inputs flow/place.tcl $(OPENROAD_INPUTS) $(FLOW_OUT)/6_scan.odb $(PLACE_SDC) /opt/signoff/sdc.tcl \
+	  --prefixes PLACE_ SYNTH_TIE $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/7_place.odb -- $(OPENROAD) flow/place.tcl
+
+place-report: place
+	@$(STAMP) $(FLOW_OUT)/7_place_report.stamp --log $(LOG)/7_place_report.log \
+	  --inputs flow/place_report.tcl flow/layout_image.py $(OPENROAD_INPUTS) $(FLOW_OUT)/7_place.odb \
+	    $(PLACE_SDC) /opt/signoff/sdc.tcl \
+	  --prefixes PLACE_ $(OPENROAD_VARS) --tools "klayout -v" \
+	  --outputs $(FLOW_OUT)/7_place.rpt $(FLOW_OUT)/7_place.png \
+	  -- sh -c '$(OPENROAD) flow/place_report.tcl && \
+	    LAYOUT_BOXES=$(FLOW_OUT)/7_place_boxes.txt LAYOUT_PNG=$(FLOW_OUT)/7_place.png klayout -b -r flow/layout_image.py'
+
+	@cat $(FLOW_OUT)/7_place.rpt
+
+# Checks on the placed design, run every time
+.PHONY: ci-flow flow-checks check-floorplan check-floorplan-cases
+
+flow-checks: place
+	@mkdir -p $(LOG)
+	@$(OPENROAD) flow/flow_checks.tcl 2>&1 | tee $(LOG)/flow_checks.log; exit $${PIPESTATUS[0]}
+
+check-floorplan: place
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --settings flow/settings.mk $(FLOW_OUT)/7_place.odb
+
+check-floorplan-cases: place
+	@$(OPENROAD_PYTHON) tests/cases/floorplan/run_cases.py $(FLOW_OUT)/7_place.odb
+
+ci-flow: place-report flow-checks check-floorplan check-floorplan-cases

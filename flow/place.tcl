@@ -1,0 +1,34 @@
+# Placement
+
+source flow/common.tcl
+read_db $out/6_scan.odb
+read_slow_liberty
+
+# Read the constraints with the tighter rev B port budgets
+set ::budget_rev $::env(PLACE_BUDGET_REV)
+read_sdc $::env(PLACE_SDC)
+
+# Set wire parasitics and the allowed cells
+source $::env(KIT_RC)
+set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Give every tied input its own tie cell
+foreach tie [list $::env(SYNTH_TIE_LOW) $::env(SYNTH_TIE_HIGH)] {
+    repair_tie_fanout -separation 0.5 [join $tie /]
+}
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/7_place.odb

@@ -1,0 +1,79 @@
+# Synthesis
+yosys -import
+
+set top $::env(DESIGN)
+set out $::env(FLOW_OUT)
+
+set dont_use {}
+foreach pattern $::env(SYNTH_DONT_USE) {
+    lappend dont_use -dont_use $pattern
+}
+set liberty {}
+foreach lib $::env(SYNTH_LIBERTY) {
+    lappend liberty -liberty $lib
+}
+set slang_args [list --top $top --ignore-assertions]
+foreach dir $::env(RTL_INCLUDES) {
+    lappend slang_args -I $dir
+}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend slang_args -G $parameter
+}
+
+# Read the cells and macros as black boxes
+foreach lib $::env(SYNTH_LIBERTY) {
+    read_liberty -lib $lib
+}
+
+# List the synchronizer instances
+# The RTL reaches the synchronizer and reset flops only through these two
+# wrappers, so the scan swap finds the flops to leave alone from this list.
+read_slang {*}$slang_args --blackboxed-module sync_cell --blackboxed-module reset_sync {*}$::env(RTL_FILES)
+set listing [open $out/1_synth_synchronizers.txt w]
+foreach module {reset_sync sync_cell} {
+    foreach line [split [tee -q -s result.string select -list t:$module] "\n"] {
+        if {[regexp "^$top/(.+)$" [string trim $line] -> path]} {
+            puts $listing "$module $path"
+        }
+    }
+}
+close $listing
+design -reset
+
+# Elaborate
+foreach lib $::env(SYNTH_LIBERTY) {
+    read_liberty -lib $lib
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Map to generic gates
+# Both -noabc and the missing adder map follow the kit's notes on large
+# ASAP7 blocks: the final ABC run then sees the adders as plain logic and maps
+# them for delay, which met timing where the full-adder cells did not.
+synth -top $top -flatten -noabc
+opt_clean -purge
+
+# Name the flops after their registers
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Map flops, then logic for delay at the clock period
+dfflibmap -liberty $::env(SYNTH_SEQ_LIBERTY) {*}$dont_use
+opt
+setundef -zero
+set abc_script {}
+if {[info exists ::env(SYNTH_ABC_SCRIPT)] && $::env(SYNTH_ABC_SCRIPT) ne ""} { set abc_script [list -script $::env(SYNTH_ABC_SCRIPT)] }
+abc {*}$liberty {*}$dont_use {*}$abc_script -D $::env(SYNTH_CLOCK_PS)
+opt_clean -purge
+
+# Tie constants and split buses
+hilomap -singleton -locell {*}$::env(SYNTH_TIE_LOW) -hicell {*}$::env(SYNTH_TIE_HIGH)
+splitnets -ports
+opt_clean -purge
+
+# Check and write
+tee -o $out/1_synth_check.txt check -mapped
+check -assert -mapped
+tee -q -o $out/1_synth_stat.json stat -json {*}$liberty
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

@@ -1,0 +1,163 @@
+// Intake crossbar
+
+module intake_crossbar
+  import checker_pkg::*;
+(
+  input  logic                                      clk_core,
+  input  logic                                      core_rst_n,
+
+  input  logic [LANES-1:0]                          lane_head_valid,
+  input  logic [LANES-1:0][ADDR_BITS-1:0]           lane_head_addr,
+  input  seq_t [LANES-1:0]                          lane_head_seq,
+  output logic [LANES-1:0]                          lane_pop,
+
+  input  logic [BANKS-1:0]                          bank_room,
+  output logic [BANKS-1:0]                          bank_push,
+  output logic [BANKS-1:0][LINE_BITS-3:0]           bank_push_line,
+  output seq_t [BANKS-1:0]                          bank_push_seq,
+
+  output logic [BANKS-1:0]                          replay_write,
+  output logic [BANKS-1:0][REPLAY_WORD_BITS-1:0]    replay_write_word,
+  output logic [BANKS-1:0][ADDR_BITS-1:0]           replay_write_addr,
+
+  input  logic                                      parity_inject,
+  input  logic [BANKS-1:0]                          bank_inject_request,
+  output logic [BANKS-1:0]                          bank_inject_enable,
+  output logic                                      parity_inject_done,
+
+  input  logic [LANES-1:0]                          accept_valid,
+  input  logic [BANKS-1:0]                          bank_sweep_done,
+  input  logic [BANKS-1:0]                          bank_error_parity,
+  input  logic [BANKS-1:0]                          alloc_done,
+  input  logic [BANKS-1:0]                          alloc_tracked,
+  input  logic [BANKS-1:0]                          alloc_full_squash,
+  output logic                                      sweep_done,
+  output logic                                      error_parity,
+  output logic [2:0]                                event_intake,
+  output logic [2:0]                                event_full_set,
+  output logic [2:0]                                event_untracked
+);
+
+  // Route each head by line bits [1:0] and slot bits [1:0]
+  logic [LANES-1:0][1:0] filter_bank;
+  logic [LANES-1:0][1:0] replay_bank;
+  logic [LANES-1:0]      request;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      filter_bank[lane] = lane_head_addr[lane][LINE_OFFSET+1:LINE_OFFSET];
+      replay_bank[lane] = lane_head_seq[lane][1:0];
+      request[lane] = lane_head_valid[lane] & bank_room[filter_bank[lane]];
+    end
+  end
+
+  // Grant lanes in turn from the priority pointer
+  // A lane waits when a lane ahead of it in this cycle's order requests the
+  // same filter bank or the same replay bank, whether or not that lane is
+  // granted. Order and conflicts come from flops, so the grant is two gates
+  // behind the late head valid from the window's verdict.
+  logic [1:0]                  priority_q;
+  logic [LANES-1:0][LANES-1:0] blocks;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        logic [1:0] lane_rank;
+        logic [1:0] other_rank;
+        lane_rank = 2'(lane) - priority_q;
+        other_rank = 2'(other) - priority_q;
+        blocks[lane][other] = (other_rank < lane_rank)
+                            & ((filter_bank[other] == filter_bank[lane]) | (replay_bank[other] == replay_bank[lane]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pop[lane] = request[lane] & ~(|(blocks[lane] & request));
+    end
+  end
+
+  // Keep the first lane first until it has moved
+  // The pointer passes a lane only once it has no element or has been
+  // granted, so a lane that waits for bank room is never starved.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      priority_q <= 2'd0;
+    end else if (!lane_head_valid[priority_q] || lane_pop[priority_q]) begin
+      priority_q <= priority_q + 2'd1;
+    end
+  end
+
+  // Steer granted lanes to the bank queues and replay banks
+  always_comb begin
+    bank_push = '0;
+    bank_push_line = '0;
+    bank_push_seq = '0;
+    replay_write = '0;
+    replay_write_word = '0;
+    replay_write_addr = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_pop[lane] && filter_bank[lane] == 2'(bank)) begin
+          bank_push[bank] = 1'b1;
+          bank_push_line[bank] = bank_push_line[bank] | lane_head_addr[lane][ADDR_BITS-1:LINE_OFFSET+2];
+          bank_push_seq[bank] = bank_push_seq[bank] | lane_head_seq[lane];
+        end
+        if (lane_pop[lane] && replay_bank[lane] == 2'(bank)) begin
+          replay_write[bank] = 1'b1;
+          replay_write_word[bank] = replay_write_word[bank] | lane_head_seq[lane][SLOT_BITS-1:2];
+          replay_write_addr[bank] = replay_write_addr[bank] | lane_head_addr[lane];
+        end
+      end
+    end
+  end
+
+  // Give the parity inject to one allocation
+  // The lowest bank with an allocation in its compare cycle takes it. The
+  // done pulse blocks every bank for one more cycle, until the register
+  // file has cleared the request.
+  logic inject_done_q;
+
+  always_comb begin
+    logic taken;
+    taken = inject_done_q | ~parity_inject;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_inject_enable[bank] = bank_inject_request[bank] & ~taken;
+      taken = taken | bank_inject_request[bank];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      inject_done_q <= 1'b0;
+    end else begin
+      inject_done_q <= |bank_inject_enable;
+    end
+  end
+
+  assign parity_inject_done = inject_done_q;
+
+  // Combine the banks' status
+  assign sweep_done = &bank_sweep_done;
+  assign error_parity = |bank_error_parity;
+
+  // Count events
+  always_comb begin
+    event_intake = '0;
+    event_full_set = '0;
+    event_untracked = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      event_intake = event_intake + 3'(accept_valid[lane]);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      event_full_set = event_full_set + 3'(alloc_full_squash[bank]);
+      event_untracked = event_untracked + 3'(alloc_done[bank] && !alloc_tracked[bank] && !alloc_full_squash[bank]);
+    end
+  end
+
+  // Check the routing
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) (bank_push & ~bank_room) == '0);
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) (lane_pop & ~lane_head_valid) == '0);
+
+endmodule

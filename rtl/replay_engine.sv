@@ -1,0 +1,332 @@
+// Replay engine
+
+module replay_engine
+  import checker_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 256
+) (
+  input  logic                    clk_core,
+  input  logic                    core_rst_n,
+  input  logic                    scan_en,
+
+  // Replay address writes from the crossbar
+  input  logic [3:0]              replay_write,
+  input  logic [23:0]             replay_write_word,
+  input  logic [207:0]            replay_write_addr,
+  input  logic [7:0]              lane_waiting_valid,
+  input  logic [63:0]             lane_waiting_slot,
+
+  // Element window
+  input  logic [WINDOW_DEPTH-1:0] entry_squashed,
+  input  logic [WINDOW_DEPTH-1:0] entry_hold,
+  input  logic [7:0]              oldest_unperformed,
+  input  logic                    all_performed,
+  output logic [3:0]              replay_issue_valid,
+  output logic [5:0]              replay_issue_word,
+
+  // Retire, flush and squash
+  input  logic [23:0]             retire_ptr,
+  input  logic                    retire_valid_q,
+  input  logic [2:0]              retire_count_q,
+  input  logic                    flush_valid_q,
+  input  logic [7:0]              flush_slot_q,
+  input  logic                    squash_valid_q,
+  input  logic [7:0]              squash_slot_q,
+
+  // Replay port
+  output logic [3:0]              lsu_replay_valid,
+  input  logic                    lsu_replay_ready,
+  output logic [207:0]            lsu_replay_addr,
+  output logic [31:0]             lsu_replay_slot,
+
+  output logic [2:0]              event_replay
+);
+
+  localparam int WORDS = WINDOW_DEPTH / LANES;
+  localparam int WAITING = 2 * LANES;
+
+  typedef logic [REPLAY_WORD_BITS-1:0] word_t;
+
+  slot_t pointer;
+  assign pointer = seq_slot(retire_ptr);
+
+  logic [MAX_DEPTH-1:0] squashed_all;
+  logic [MAX_DEPTH-1:0] hold_all;
+  logic active;
+
+  always_comb begin
+    squashed_all = '0;
+    hold_all = '0;
+    squashed_all[WINDOW_DEPTH-1:0] = entry_squashed;
+    hold_all[WINDOW_DEPTH-1:0] = entry_hold;
+  end
+
+  assign active = |entry_squashed;
+
+  // Lanes removed by a squash or flush at this edge
+  function automatic logic [LANES-1:0] lanes_removed(word_t word);
+    logic [LANES-1:0] lanes;
+    lanes = '0;
+    if (squash_valid_q) begin
+      lanes = lanes | word_lanes_at_or_after(word, squash_slot_q, pointer);
+    end
+    if (flush_valid_q) begin
+      lanes = lanes | word_lanes_at_or_after(word, flush_slot_q, pointer);
+    end
+    return lanes;
+  endfunction
+
+  // Output stage and skid entry state
+  logic [LANES-1:0] out_valid;
+  word_t out_word;
+  logic [ADDR_BITS-1:0] out_addr [LANES];
+  logic [LANES-1:0] skid_valid;
+  word_t skid_word;
+  logic [ADDR_BITS-1:0] skid_addr [LANES];
+
+  // Read stage state
+  logic [LANES-1:0] read_valid;
+  word_t read_word;
+  logic [ADDR_BITS-1:0] read_data [LANES];
+
+  // Room for one more beat
+  // The read data lives for one cycle only, so a word is read only when the
+  // beat already in the read stage and the new one both find room whatever
+  // the LSU does.
+  logic can_take;
+  assign can_take = ~|skid_valid & ~(|out_valid & |read_valid);
+
+  // Scan the word at the replay position
+  // The scan stops before a lane whose slot still waits in an intake lane,
+  // even when its entry is not squashed yet. An element accepted at a
+  // squash's effect edge reaches its entry squashed one edge later, when the
+  // scan would otherwise have passed it.
+  slot_t position;
+  word_t position_word;
+  logic [1:0] position_lane;
+  logic [LANES-1:0] lane_squashed;
+  logic [LANES-1:0] lane_blocked;
+  logic [LANES-1:0] lane_offered;
+  logic [1:0] stop_lane;
+  logic stop;
+
+  assign position_word = position[7:2];
+  assign position_lane = position[1:0];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot_t lane_slot;
+      logic waiting;
+      logic held;
+      lane_slot = {position_word, 2'(lane)};
+      waiting = 1'b0;
+      for (int index = 0; index < WAITING; index++) begin
+        waiting = waiting | (lane_waiting_valid[index] & (lane_waiting_slot[8*index +: 8] == lane_slot));
+      end
+      held = hold_all[lane_slot] & ~(~all_performed & (oldest_unperformed == lane_slot));
+      lane_squashed[lane] = squashed_all[lane_slot] & (2'(lane) >= position_lane);
+      lane_blocked[lane] = (2'(lane) >= position_lane) & (waiting | (squashed_all[lane_slot] & held));
+    end
+    stop = |lane_blocked;
+    stop_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_blocked[lane]) begin
+        stop_lane = 2'(lane);
+      end
+    end
+    lane_offered = lane_squashed & ~lane_blocked & ~(lane_blocked << 1) & ~(lane_blocked << 2) & ~(lane_blocked << 3);
+  end
+
+  // Present the offered lanes
+  logic present;
+  assign present = |lane_offered & can_take;
+  assign replay_issue_valid = present ? lane_offered : '0;
+  assign replay_issue_word = position_word;
+
+  // Move the replay position
+  // A squash older than the position, or any squash while the engine is
+  // idle, restarts it at the squash slot. A squash at or after a flush of
+  // the same edge is void. The position never stays behind the retire
+  // pointer. Every choice but the advance comes straight from flops, so the
+  // scan of the word only drives the last mux.
+  word_t next_word;
+  slot_t advance_slot;
+  slot_t retire_end;
+  slot_t squash_target;
+  logic squash_moves;
+  logic flush_moves;
+  logic retire_moves;
+  logic advance;
+  slot_t position_next;
+
+  assign next_word = (position_word == word_t'(WORDS - 1)) ? '0 : position_word + 1'b1;
+  assign advance_slot = stop ? {position_word, stop_lane} : {next_word, 2'b00};
+  assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
+  assign squash_target = slot_before(squash_slot_q, retire_end, pointer) ? retire_end : squash_slot_q;
+  assign squash_moves = squash_valid_q
+                      & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer))
+                      & (slot_before(squash_slot_q, position, pointer) | ~active);
+  assign flush_moves = flush_valid_q & slot_at_or_after(position, flush_slot_q, pointer);
+  assign retire_moves = slot_before(position, retire_end, pointer);
+  assign advance = active & (~|lane_offered | can_take);
+
+  always_comb begin
+    if (squash_moves) begin
+      position_next = squash_target;
+    end else if (flush_moves) begin
+      position_next = flush_slot_q;
+    end else if (retire_moves) begin
+      position_next = retire_end;
+    end else if (advance) begin
+      position_next = advance_slot;
+    end else begin
+      position_next = position;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      position <= '0;
+    end else begin
+      position <= position_next;
+    end
+  end
+
+  // Read stage
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      read_valid <= '0;
+    end else if (present) begin
+      read_valid <= lane_offered & ~lanes_removed(position_word);
+    end else begin
+      read_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (present) begin
+      read_word <= position_word;
+    end
+  end
+
+  // Replay address banks
+  for (genvar bank = 0; bank < LANES; bank++) begin : gen_replay_bank
+    replay_sram u_replay_sram (
+      .clk        (clk_core),
+      .scan_en    (scan_en),
+      .write      (replay_write[bank]),
+      .write_word (replay_write_word[6*bank +: 6]),
+      .write_data (replay_write_addr[ADDR_BITS*bank +: ADDR_BITS]),
+      .read       (present & lane_offered[bank]),
+      .read_word  (position_word),
+      .read_data  (read_data[bank])
+    );
+  end
+
+  // Remove squashed and flushed lanes
+  logic [LANES-1:0] out_kept;
+  logic [LANES-1:0] skid_kept;
+  logic [LANES-1:0] read_kept;
+
+  assign out_kept = out_valid & ~lanes_removed(out_word);
+  assign skid_kept = skid_valid & ~lanes_removed(skid_word);
+  assign read_kept = read_valid & ~lanes_removed(read_word);
+
+  // Front of the output stage
+  // The ready pin only selects between the held beat and the front beat, so
+  // it drives a 2:1 mux in front of the output and skid flops.
+  logic output_free;
+  logic [LANES-1:0] front_valid;
+  word_t front_word;
+  logic [ADDR_BITS-1:0] front_addr [LANES];
+  logic [LANES-1:0] refill_valid;
+  logic [LANES-1:0] stall_valid;
+  word_t stall_word;
+  logic [ADDR_BITS-1:0] stall_addr [LANES];
+
+  assign output_free = ~|out_valid | lsu_replay_ready;
+
+  always_comb begin
+    if (|skid_valid) begin
+      front_valid = skid_kept;
+      front_word = skid_word;
+      front_addr = skid_addr;
+      refill_valid = read_kept;
+      stall_valid = skid_kept;
+      stall_word = skid_word;
+      stall_addr = skid_addr;
+    end else begin
+      front_valid = read_kept;
+      front_word = read_word;
+      front_addr = read_data;
+      refill_valid = '0;
+      stall_valid = read_kept;
+      stall_word = read_word;
+      stall_addr = read_data;
+    end
+  end
+
+  // Output stage and skid entry on their own gated clock
+  logic output_clock;
+
+  clock_gate u_output_clock_gate (
+    .clk         (clk_core),
+    .enable      (|read_valid | |out_valid | |skid_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (!core_rst_n) begin
+      out_valid <= '0;
+      skid_valid <= '0;
+    end else if (output_free) begin
+      out_valid <= front_valid;
+      skid_valid <= refill_valid;
+    end else begin
+      out_valid <= out_kept;
+      skid_valid <= stall_valid;
+    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    if (output_free) begin
+      out_word <= front_word;
+      out_addr <= front_addr;
+      skid_word <= read_word;
+      skid_addr <= read_data;
+    end else begin
+      skid_word <= stall_word;
+      skid_addr <= stall_addr;
+    end
+  end
+
+  // Replay port
+  assign lsu_replay_valid = out_valid & {LANES{core_rst_n}};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lsu_replay_addr[ADDR_BITS*lane +: ADDR_BITS] = out_addr[lane];
+      lsu_replay_slot[8*lane +: 8] = {out_word, 2'(lane)};
+    end
+  end
+
+  // Count the lanes taken
+  logic [2:0] taken_lanes;
+
+  always_comb begin
+    taken_lanes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken_lanes = taken_lanes + {2'b0, lsu_replay_valid[lane]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      event_replay <= '0;
+    end else begin
+      event_replay <= lsu_replay_ready ? taken_lanes : 3'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+// Squash select
+
+module squash_select
+  import checker_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 256
+) (
+  input  logic                    clk_core,
+  input  logic                    core_rst_n,
+
+  input  logic [WINDOW_DEPTH-1:0] match_vector,
+  input  logic [23:0]             retire_ptr,
+  input  logic                    retire_valid_q,
+  input  logic [2:0]              retire_count_q,
+  input  logic                    flush_valid_q,
+  input  logic [7:0]              flush_slot_q,
+
+  output logic                    squash_valid_q,
+  output logic [7:0]              squash_slot_q,
+  output logic                    event_squash
+);
+
+  localparam int GROUPS = MAX_DEPTH / 16;
+
+  slot_t pointer;
+  assign pointer = seq_slot(retire_ptr);
+
+  // Stage 3: match vector and pointer copy
+  logic [MAX_DEPTH-1:0] match_q;
+  slot_t match_pointer;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      match_q <= '0;
+    end else begin
+      match_q <= {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, match_vector};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    match_pointer <= pointer;
+  end
+
+  // Stage 4: oldest candidate of each group
+  // A group reports its oldest candidate at or after the pointer if it has
+  // one, else its lowest, and marks which of the two it found.
+  logic [MAX_DEPTH-1:0] candidates;
+  logic [MAX_DEPTH-1:0] upper_candidates;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_upper;
+  logic [3:0] group_index [GROUPS];
+
+  always_comb begin
+    candidates = match_q;
+    if (flush_valid_q) begin
+      candidates = candidates & ~slot_range_mask(flush_slot_q, match_pointer, WINDOW_DEPTH);
+    end
+    upper_candidates = candidates & slot_thermometer(match_pointer);
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [3:0] upper_index;
+      logic [3:0] lower_index;
+      upper_index = '0;
+      lower_index = '0;
+      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+        if (upper_candidates[16*group + bit_index]) begin
+          upper_index = 4'(bit_index);
+        end
+        if (candidates[16*group + bit_index]) begin
+          lower_index = 4'(bit_index);
+        end
+      end
+      group_any[group] = |candidates[16*group +: 16];
+      group_upper[group] = |upper_candidates[16*group +: 16];
+      group_index[group] = group_upper[group] ? upper_index : lower_index;
+    end
+  end
+
+  logic [GROUPS-1:0] group_any_q;
+  logic [GROUPS-1:0] group_upper_q;
+  logic [3:0] group_index_q [GROUPS];
+  slot_t group_pointer;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      group_any_q <= '0;
+    end else begin
+      group_any_q <= group_any;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    group_upper_q <= group_upper;
+    group_index_q <= group_index;
+    group_pointer <= match_pointer;
+  end
+
+  // Stage 5: choice of group
+  // A group whose oldest candidate is at or after the flush slot holds only
+  // such candidates, so the whole group is dropped.
+  logic [GROUPS-1:0] group_live;
+  logic [GROUPS-1:0] live_upper;
+  logic [3:0] upper_group;
+  logic [3:0] lower_group;
+  logic chosen_valid;
+  slot_t chosen_slot;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_live[group] = group_any_q[group]
+                        & ~(flush_valid_q & slot_at_or_after({4'(group), group_index_q[group]}, flush_slot_q, group_pointer));
+    end
+    live_upper = group_live & group_upper_q;
+    upper_group = '0;
+    lower_group = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (live_upper[group]) begin
+        upper_group = 4'(group);
+      end
+      if (group_live[group]) begin
+        lower_group = 4'(group);
+      end
+    end
+    chosen_valid = |group_live;
+    if (|live_upper) begin
+      chosen_slot = {upper_group, group_index_q[upper_group]};
+    end else begin
+      chosen_slot = {lower_group, group_index_q[lower_group]};
+    end
+  end
+
+  logic slot_valid_q;
+  slot_t slot_q;
+  slot_t slot_pointer;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      slot_valid_q <= 1'b0;
+    end else begin
+      slot_valid_q <= chosen_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    slot_q <= chosen_slot;
+    slot_pointer <= group_pointer;
+  end
+
+  // Stage 6: squash command
+  // A slot that the retire pointer has passed, or passes at this edge, can
+  // come from an element counted early only through the lag of the oldest
+  // unperformed slot. Younger candidates may still be owed a squash, so the
+  // squash moves to the new retire pointer instead of being dropped.
+  slot_t retire_end;
+  logic slot_retired;
+  logic slot_flushed;
+
+  assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
+  assign slot_retired = slot_before(slot_q, retire_end, slot_pointer);
+  assign slot_flushed = flush_valid_q & slot_at_or_after(slot_q, flush_slot_q, slot_pointer);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      squash_valid_q <= 1'b0;
+    end else begin
+      squash_valid_q <= slot_valid_q & ~slot_flushed;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    squash_slot_q <= slot_retired ? retire_end : slot_q;
+  end
+
+  assign event_squash = squash_valid_q;
+
+endmodule
