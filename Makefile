@@ -118,3 +118,10 @@ check-floorplan-cases: place
 	@$(OPENROAD_PYTHON) tests/cases/floorplan/run_cases.py $(FLOW_OUT)/7_place.odb
 
 ci-flow: place-report flow-checks check-floorplan check-floorplan-cases
+
+# Protocol models, sign-off and continuous integration
+include model/model.mk
+include make/ci.mk
+
+CI_SIGNOFF_CHECKS = lock,design,bench
+CI_STEPS = model-selftest signoff-function ci-flow signoff-early

@@ -93,7 +93,7 @@ Allocation reads the set, chooses a way and writes the whole row back, because t
 4. Every other way with good parity that is valid and free is written back with valid clear. Ways that are neither changed nor cleared are written back as read.
 5. With no hit and no free way the set is full. An early element is then squashed at once, and its entry gets hold. An element that is not early is left untracked. The row is written back unchanged.
 
-Early, for the full-set decision, is judged against the oldest unperformed slot that the window presents in the compare cycle. ``CONTROL.PARITY_INJECT`` makes the next allocation write the way that it hits or claims with inverted parity, then clears itself, so that a test can corrupt a way through the interface.
+Early, for the full-set decision, is judged against the oldest unperformed slot that the window presents in the compare cycle. ``CONTROL.PARITY_INJECT`` makes the next allocation write the way that it hits or claims with inverted parity, then clears itself, so that a test can corrupt a way through the interface. The lowest bank with an allocation in its compare cycle takes it, and an allocation that finds its set full uses it up without corrupting a way.
 
 A snoop reads the set of its line. Way ``w`` is in the snoop's way mask when it has bad parity, or when it is valid with good parity and its tag equals the line's. A bad way is therefore a hit for every snoop of its set, and every entry that points at it is matched. The read sets ``ERROR.PARITY``.
 
@@ -257,7 +257,7 @@ Verification numbers
 =======================================  =========================================
 Figure                                   Required
 =======================================  =========================================
-sustained allocations per cycle          2.0 or more, no snoops, lines spread over the banks
+sustained allocations per cycle          2.0 or more, no snoops, lines spread over the banks (each lane's elements go to its own bank)
 snoop-to-squash latency                  8 cycles or fewer without contention (6 by design)
 clear sweep after core reset             64 cycles
 intake error on legal traffic            never

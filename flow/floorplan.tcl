@@ -20,11 +20,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Size the core from the projected routed cell area
-# Utilization counts cells, taps and macros over the core. The first
-# synthesis of the RTL gave 7,258 um2 of cells, and the scan swap, taps, clock
-# tree, repair and hold buffers add 15 to 25% up to routing, so the outline
-# takes 7,258 x 1.25 = 9,070 um2. With the 7,160 um2 of macros that is
-# 16,230 um2 / 0.48 = 33,810 um2 of core, about 150 um by 225 um at 3:2. The
+# Utilization counts cells, taps and macros over the core. The first placed
+# run of the RTL held 9,620 um2 of cells and taps after scan and repair. Hold
+# buffers on the 1,624 SRAM inputs (about five HB1 cells each, 470 um2), the
+# clock tree (60 um2) and setup repair (about 5%, 500 um2) bring the routed
+# projection to 10,700 um2. With the 7,160 um2 of macros that is
+# 17,860 um2 / 0.48 = 37,210 um2 of core, about 158 um by 236 um at 3:2. The
 # width is rounded up to whole sites and the height to an even number of rows.
 set routed_area $::env(FLOORPLAN_ROUTED_CELL_AREA)
 set core_area [expr {($routed_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]

@@ -19,13 +19,11 @@ proc result {item passed figure} {
 # exist, and the reader says so for a port, pin, cell, net or clock that
 # matches nothing.
 set ::budget_rev $::env(PLACE_BUDGET_REV)
-utl::teeStringBegin
 sta::redirect_string_begin
 set read_error [catch {read_sdc $::env(PLACE_SDC)} message]
-set sta_text [sta::redirect_string_end]
-set logger_text [utl::teeStringEnd]
-puts -nonewline $sta_text
-set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} "$sta_text\n$logger_text"]
+set sdc_text [sta::redirect_string_end]
+puts -nonewline $sdc_text
+set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $sdc_text]
 if {$read_error} {
     lappend warnings "read_sdc stopped: $message"
 }

@@ -48,13 +48,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Map to generic gates
-# Both -noabc and the missing adder map follow the kit's notes on large
-# ASAP7 blocks: the final ABC run then sees the adders as plain logic and maps
-# them for delay, which met timing where the full-adder cells did not.
+# The early ABC pass and the full-adder map are left out, so that the final
+# ABC run maps adders as plain logic for delay. Large ASAP7 blocks mapped to
+# the full-adder cells have missed timing.
 synth -top $top -flatten -noabc
 opt_clean -purge
 
 # Name the flops after their registers
+# A flop takes the name of the wire that it drives. Where a register leaves
+# its module, that can be the name of the port it drives in another instance.
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
@@ -62,9 +64,7 @@ yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $::env(SYNTH_SEQ_LIBERTY) {*}$dont_use
 opt
 setundef -zero
-set abc_script {}
-if {[info exists ::env(SYNTH_ABC_SCRIPT)] && $::env(SYNTH_ABC_SCRIPT) ne ""} { set abc_script [list -script $::env(SYNTH_ABC_SCRIPT)] }
-abc {*}$liberty {*}$dont_use {*}$abc_script -D $::env(SYNTH_CLOCK_PS)
+abc {*}$liberty {*}$dont_use -D $::env(SYNTH_CLOCK_PS)
 opt_clean -purge
 
 # Tie constants and split buses

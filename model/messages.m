@@ -6,8 +6,8 @@ const
   DATA : 0;
   FLAG : 1;
 
-  -- Rule switches. The shipped values are the specification's rules; make
-  -- model flips each one in a copy to show the counterexample it guards.
+  -- Rule switches. The values here are the specification's rules, and make
+  -- model flips each one in a copy to show the counterexample that it guards.
   EVERY_INTAKE_ALLOCATES : true;
   PURGE_REPLAY_ON_SQUASH : true;
   LSU_DROPS_TAKEN_REPLAY : true;

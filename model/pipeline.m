@@ -15,8 +15,9 @@ const
   -- match. FOLD_SEARCH removes them and shortens the ROB's retire rule by
   -- the same two cycles, which keeps every margin between a squash and a
   -- retire and cuts the state space.
-  FOLD_SEARCH : true;
-  ROB_WAIT : 6;
+  FOLD_SEARCH : false;
+  ROB_WAIT : 12;
+  STARVE_LIMIT : 4;
 
   -- Rule switches. make model flips each one in a copy to show the
   -- counterexample that it guards.
@@ -25,7 +26,7 @@ const
   CARRY_SQUASH : true;
   CHECK_ALLOWS_CARRY : true;
   REPLAY_WAITS_FOR_CARRY : true;
-  EXACT_SNAPSHOT : true;
+  DROP_RETIRED_SQUASH : true;
 
 type
   slot_t : 0..SLOTS-1;
@@ -97,13 +98,11 @@ type
     valid : boolean;
     line : line_t;
     snapshot : slot_or_none_t;
-    wait : wait_t;
     hit : boolean;
   end;
   snoop_compare_t : record
     valid : boolean;
     snapshot : slot_or_none_t;
-    wait : wait_t;
     hit : boolean;
     pending : boolean;
   end;
@@ -146,6 +145,7 @@ var
   lane : lane_t;
   queue : queue_t;
   allocation_read : read_stage_t;
+  allocation_wait : 0..STARVE_LIMIT;
   allocation_update : update_stage_t;
   filter : way_record_t;
   snoop_buffer : array [channel_index_t] of snoop_buffer_t;
@@ -297,10 +297,6 @@ begin
     if element[s].age < ROB_WAIT - 1 then
       return false;
     end;
-    if squash_output.valid
-       & position(squash_output.slot, head % SLOTS) <= position(s, head % SLOTS) then
-      return false;
-    end;
   end;
   return true;
 end;
@@ -342,6 +338,7 @@ ruleset program : 0..(1 << SLOTS) - 1 do
     allocation_read.valid := false;
     undefine allocation_read.slot;
     undefine allocation_read.row;
+    allocation_wait := 0;
     allocation_update.valid := false;
     undefine allocation_update.slot;
     undefine allocation_update.flushed;
@@ -357,11 +354,9 @@ ruleset program : 0..(1 << SLOTS) - 1 do
       snoop_read[c].valid := false;
       undefine snoop_read[c].line;
       undefine snoop_read[c].snapshot;
-      undefine snoop_read[c].wait;
       undefine snoop_read[c].hit;
       snoop_compare[c].valid := false;
       undefine snoop_compare[c].snapshot;
-      undefine snoop_compare[c].wait;
       undefine snoop_compare[c].hit;
       undefine snoop_compare[c].pending;
       source[c].valid := false;
@@ -408,6 +403,7 @@ var
   old_replay_read : beat_t;
   old_replay_output : beat_t;
   old_oldest : slot_or_none_t;
+  old_allocation_wait : 0..STARVE_LIMIT;
   old_pointer : retire_pointer_t;
   old_retire : count_t;
   old_flush : slot_or_none_t;
@@ -433,6 +429,7 @@ var
   new_item : lane_item_t;
   result : result_t;
   snapshot : slot_or_none_t;
+  presented_oldest : slot_or_none_t;
   kept_queue : queue_t;
   kept_lane : lane_t;
 begin
@@ -453,9 +450,27 @@ begin
   old_replay_read := replay_read;
   old_replay_output := replay_output;
   old_oldest := oldest_unperformed;
+  old_allocation_wait := allocation_wait;
   old_pointer := retire_pointer;
   old_retire := retire_input;
   old_flush := flush_input;
+
+  -- The window presents its oldest unperformed slot one edge behind the
+  -- entries for intakes, but at once for squashes and flushes, so the
+  -- older of the register and the current entries is used.
+  presented_oldest := old_oldest;
+  found := false;
+  for p : slot_t do
+    s := (p + old_pointer) % SLOTS;
+    if !found & old_entry[s].state != PERFORMED then
+      found := true;
+      if presented_oldest = NONE then
+        presented_oldest := s;
+      elsif position(s, old_pointer) < position(presented_oldest, old_pointer) then
+        presented_oldest := s;
+      end;
+    end;
+  end;
 
   -- decode the squash, flush and retire that take effect now
   for t : slot_t do
@@ -471,6 +486,11 @@ begin
   if old_squash.valid then
     assert live(old_squash.slot, old_pointer) & !retire_at[old_squash.slot]
       "squash names a slot that has retired";
+  end;
+  for t : slot_t do
+    if retire_at[t] then
+      assert old_entry[t].state = PERFORMED "retire of a slot that is not performed";
+    end;
   end;
 
   -- arbitrate the bank: allocation write, L2 read, L1 read, allocation read
@@ -501,7 +521,7 @@ begin
       filter.tag := line;
       filter.youngest := s;
       result := TRACKED;
-    elsif early(s, old_oldest, old_pointer) then
+    elsif early(s, presented_oldest, old_pointer) then
       result := FULL_SQUASH;
     else
       result := UNTRACKED;
@@ -535,9 +555,6 @@ begin
   for c : channel_index_t do
     if old_compare[c].valid then
       snapshot := old_compare[c].snapshot;
-      if EXACT_SNAPSHOT & old_compare[c].wait = 0 then
-        snapshot := old_oldest;
-      end;
       for t : slot_t do
         if old_entry[t].state = PERFORMED
            & early(t, snapshot, old_pointer)
@@ -580,6 +597,11 @@ begin
     select_stage := old_search;
     squash_output := old_select;
   end;
+  if DROP_RETIRED_SQUASH & squash_output.valid then
+    if !live(squash_output.slot, old_pointer) then
+      clear_candidate(squash_output);
+    end;
+  end;
   if search_stage.valid & flush_at[search_stage.slot] then
     clear_candidate(search_stage);
   end;
@@ -595,17 +617,12 @@ begin
     if old_snoop_read[c].valid then
       snoop_compare[c].valid := true;
       snoop_compare[c].snapshot := old_snoop_read[c].snapshot;
-      snoop_compare[c].wait := old_snoop_read[c].wait;
-      if EXACT_SNAPSHOT & old_snoop_read[c].wait = 1 then
-        snoop_compare[c].snapshot := old_oldest;
-      end;
       snoop_compare[c].hit := old_snoop_read[c].hit;
       snoop_compare[c].pending := PENDING_MATCH
         & in_flight(old_lane, old_queue, old_read, old_snoop_read[c].line);
     else
       snoop_compare[c].valid := false;
       undefine snoop_compare[c].snapshot;
-      undefine snoop_compare[c].wait;
       undefine snoop_compare[c].hit;
       undefine snoop_compare[c].pending;
     end;
@@ -617,10 +634,6 @@ begin
       snoop_read[c].valid := true;
       snoop_read[c].line := old_buffer[c].line;
       snoop_read[c].snapshot := old_buffer[c].snapshot;
-      snoop_read[c].wait := old_buffer[c].wait;
-      if EXACT_SNAPSHOT & old_buffer[c].wait = 2 then
-        snoop_read[c].snapshot := old_oldest;
-      end;
       snoop_read[c].hit := old_filter.valid & old_filter.tag = old_buffer[c].line;
       snoop_buffer[c].valid := false;
       undefine snoop_buffer[c].line;
@@ -630,7 +643,6 @@ begin
       snoop_read[c].valid := false;
       undefine snoop_read[c].line;
       undefine snoop_read[c].snapshot;
-      undefine snoop_read[c].wait;
       undefine snoop_read[c].hit;
       if old_buffer[c].valid then
         assert old_buffer[c].wait < 2 "snoop waited more than 2 cycles for its bank";
@@ -639,12 +651,22 @@ begin
     end;
   end;
 
-  -- accept snoops into empty buffers with a snapshot of the oldest unperformed slot
+  -- count the cycles that the queue head waits for its bank
+  if old_queue.count > 0 & !allocation_starts then
+    if allocation_wait < STARVE_LIMIT then
+      allocation_wait := allocation_wait + 1;
+    end;
+  else
+    allocation_wait := 0;
+  end;
+
+  -- accept snoops into empty buffers with the oldest unperformed slot, but
+  -- not while an allocation has waited too long for its bank
   for c : channel_index_t do
-    if !old_buffer[c].valid & source[c].valid then
+    if !old_buffer[c].valid & source[c].valid & old_allocation_wait < STARVE_LIMIT then
       snoop_buffer[c].valid := true;
       snoop_buffer[c].line := source[c].line;
-      snoop_buffer[c].snapshot := old_oldest;
+      snoop_buffer[c].snapshot := presented_oldest;
       snoop_buffer[c].wait := 0;
       source[c].valid := false;
       undefine source[c].line;
@@ -668,7 +690,7 @@ begin
       end;
       if !stopped & p >= replay_position & old_entry[p].state = SQUASHED then
         if in_lane(old_lane, p)
-           | (old_entry[p].hold & old_oldest != p) then
+           | (old_entry[p].hold & presented_oldest != p) then
           stopped := true;
           replay_position := p;
         else
@@ -867,9 +889,8 @@ begin
       element[t].age := element[t].age + 1;
     end;
   end;
-  -- keep each age as edges since the latest intake of that slot or any
-  -- older one, which is all that the ROB's rule reads and keeps the
-  -- state space small
+  -- keep each age as edges since the latest intake of that slot or of any
+  -- older one, which is all that the ROB's rule reads
   if accepted then
     s := offer.slot;
     for t : slot_t do
@@ -898,6 +919,7 @@ begin
   if retire > 0 then
     for i := 0 to retire - 1 do
       s := (head + i) % SLOTS;
+      assert element[s].state = GIVEN "ROB retires a slot that a squash in the same cycle names";
       if element[s].line = FLAG & element[s].value = 1 then
         new_flag_retired := true;
       end;

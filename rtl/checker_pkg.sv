@@ -24,10 +24,8 @@ package checker_pkg;
   localparam int TAG_BITS = 38;
   localparam int WAY_TAG_LSB = 0;
   localparam int WAY_VALID_BIT = 38;
-  localparam int WAY_SEQ_LSB = 39;
   localparam int WAY_SLOT_LSB = 39;
   localparam int WAY_EPOCH_LSB = 47;
-  localparam int WAY_PARITY_BIT = 63;
 
   // Window entry states
   localparam logic [1:0] ENTRY_IDLE = 2'd0;

@@ -78,10 +78,24 @@ module element_window
   logic [1:0] way [WINDOW_DEPTH];
 
   // Retire range
-  slot_t retire_end;
+  // The decoded pointer is rotated by up to six slots instead of adding the
+  // count to the pointer, which keeps an adder off every entry path.
+  logic [WINDOW_DEPTH-1:0] pointer_hit;
   logic [MAX_DEPTH-1:0] retire_mask;
-  assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
-  assign retire_mask = ~slot_range_mask(retire_end, pointer, WINDOW_DEPTH) & DEPTH_MASK;
+
+  always_comb begin
+    for (int index = 0; index < WINDOW_DEPTH; index++) begin
+      pointer_hit[index] = pointer == slot_t'(index);
+    end
+    retire_mask = '0;
+    for (int index = 0; index < WINDOW_DEPTH; index++) begin
+      for (int offset = 0; offset < 7; offset++) begin
+        if (retire_valid_q && (retire_count_q > 3'(offset)) && pointer_hit[(index - offset + WINDOW_DEPTH) % WINDOW_DEPTH]) begin
+          retire_mask[index] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Flush and squash ranges
   logic [MAX_DEPTH-1:0] flush_mask;
@@ -412,28 +426,16 @@ module element_window
   end
 
   // Unperformed slots for the search
-  // The squash and flush of this edge make their own slots unperformed,
-  // so both are added before the entries show it. Slots retired at this
-  // edge become the youngest and are left out.
-  // A squash or flush that names a slot retiring at this edge still covers
-  // every slot from the new pointer on, so the new pointer is added instead.
+  // Every slot at or after this edge's squash or flush is unperformed after
+  // it, so both ranges are added before the entries show them. Slots retired
+  // at this edge become the youngest and are left out, which also gives the
+  // new pointer when a squash names a slot that retires at its effect edge.
   logic [MAX_DEPTH-1:0] search_vector;
-  slot_t squash_first;
-  slot_t flush_first_slot;
-
-  assign squash_first = slot_before(squash_slot_q, retire_end, pointer) ? retire_end : squash_slot_q;
-  assign flush_first_slot = slot_before(flush_slot_q, retire_end, pointer) ? retire_end : flush_slot_q;
 
   always_comb begin
     search_vector = '0;
     search_vector[WINDOW_DEPTH-1:0] = entry_unperformed;
-    search_vector = search_vector & ~retire_mask & DEPTH_MASK;
-    if (squash_valid_q) begin
-      search_vector[squash_first] = 1'b1;
-    end
-    if (flush_valid_q) begin
-      search_vector[flush_first_slot] = 1'b1;
-    end
+    search_vector = (search_vector | squash_mask | flush_mask) & ~retire_mask & DEPTH_MASK;
   end
 
   // Search each group of 16

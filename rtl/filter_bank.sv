@@ -33,7 +33,8 @@ module filter_bank
 
   output logic                                       inject_request,
   input  logic                                       inject_enable,
-  output logic                                       sweep_done
+  output logic                                       sweep_done,
+  output logic                                       alloc_starved
 );
 
   // Line fields below the bank bits
@@ -127,6 +128,23 @@ module filter_bank
   logic tail_stays;
 
   assign head_stays = head_valid_q & ~head_kill & ~alloc_read;
+
+  // Count the cycles that the queue head waits
+  // After four, the snoop port holds both snoop ready outputs low until the
+  // head reads its row, so that snoops to this bank cannot starve intake.
+  logic [2:0] head_wait_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      head_wait_q <= '0;
+    end else if (~head_stays) begin
+      head_wait_q <= '0;
+    end else if (head_wait_q != 3'd4) begin
+      head_wait_q <= head_wait_q + 1'b1;
+    end
+  end
+
+  assign alloc_starved = (head_wait_q == 3'd4);
   assign tail_stays = tail_valid_q & ~tail_kill;
 
   always_ff @(posedge clk_core) begin

@@ -99,6 +99,7 @@ module load_order_checker
   logic [BANKS-1:0]                  bank_inject_request;
   logic [BANKS-1:0]                  bank_inject_enable;
   logic [BANKS-1:0]                  bank_sweep_done;
+  logic [BANKS-1:0]                  bank_starved;
   logic [BANKS-1:0]                  bank_error_parity;
 
   // Replay address writes
@@ -278,7 +279,8 @@ module load_order_checker
       .error_parity       (bank_error_parity[bank]),
       .inject_request     (bank_inject_request[bank]),
       .inject_enable      (bank_inject_enable[bank]),
-      .sweep_done         (bank_sweep_done[bank])
+      .sweep_done         (bank_sweep_done[bank]),
+      .alloc_starved      (bank_starved[bank])
     );
   end
 
@@ -287,6 +289,7 @@ module load_order_checker
     .clk_core           (clk_core),
     .core_rst_n         (core_rst_n),
     .sweep_done         (sweep_done),
+    .bank_starved       (bank_starved),
     .snoop_l2_valid     (snoop_l2_valid),
     .snoop_l2_ready     (snoop_l2_ready_q),
     .snoop_l2_line      (snoop_l2_line),

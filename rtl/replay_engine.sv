@@ -144,8 +144,10 @@ module replay_engine
   assign replay_issue_word = position_word;
 
   // Move the replay position
-  // A squash older than the position, or any squash while the engine is
-  // idle, restarts it at the squash slot. A squash at or after a flush of
+  // A squash older than the slot that the position would move to, or any
+  // squash while the engine is idle, restarts it at the squash slot. The
+  // position is compared after this cycle's advance, because lanes of the
+  // word presented at the squash's effect edge are removed again. A squash at or after a flush of
   // the same edge is void. The position never stays behind the retire
   // pointer. Every choice but the advance comes straight from flops, so the
   // scan of the word only drives the last mux.
@@ -158,14 +160,16 @@ module replay_engine
   logic retire_moves;
   logic advance;
   slot_t position_next;
+  slot_t plain_next;
 
   assign next_word = (position_word == word_t'(WORDS - 1)) ? '0 : position_word + 1'b1;
   assign advance_slot = stop ? {position_word, stop_lane} : {next_word, 2'b00};
   assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
   assign squash_target = slot_before(squash_slot_q, retire_end, pointer) ? retire_end : squash_slot_q;
+  assign plain_next = advance ? advance_slot : position;
   assign squash_moves = squash_valid_q
                       & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer))
-                      & (slot_before(squash_slot_q, position, pointer) | ~active);
+                      & (slot_before(squash_slot_q, plain_next, pointer) | ~active);
   assign flush_moves = flush_valid_q & slot_at_or_after(position, flush_slot_q, pointer);
   assign retire_moves = slot_before(position, retire_end, pointer);
   assign advance = active & (~|lane_offered | can_take);

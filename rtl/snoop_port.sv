@@ -6,6 +6,7 @@ module snoop_port
   input  logic                                        clk_core,
   input  logic                                        core_rst_n,
   input  logic                                        sweep_done,
+  input  logic [BANKS-1:0]                            bank_starved,
 
   input  logic                                        snoop_l2_valid,
   output logic                                        snoop_l2_ready,
@@ -70,7 +71,7 @@ module snoop_port
       wait_valid_q <= '0;
       accepted_q <= '0;
     end else begin
-      ready_q <= {SNOOP_CHANNELS{sweep_done}} & ~wait_valid_next;
+      ready_q <= {SNOOP_CHANNELS{sweep_done & ~|bank_starved}} & ~wait_valid_next;
       wait_valid_q <= wait_valid_next;
       accepted_q <= ready_q & pin_valid;
     end

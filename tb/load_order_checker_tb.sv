@@ -9,16 +9,13 @@ module load_order_checker_tb;
   localparam int MAX_LINES      = 4096;
   localparam int SQUASH_BOUND   = 8;
   localparam int DESIGN_LATENCY = 6;
-  localparam int RETIRE_GAP     = 8;
+  localparam int RETIRE_DELAY   = 12;
   localparam int SWEEP_EDGES    = 66;
   localparam int REG_ACK_BOUND  = 8;
   localparam int REG_HANG       = 64;
   localparam int HIST           = 128;
   localparam int MAX_ERRORS     = 25;
 
-  // The bench holds back a retire while a squash that it cannot rule out may still name the slot
-  localparam int SNOOP_SHADOW   = 10;
-  localparam int FULL_SHADOW    = 24;
   // A generous bound on how long an accepted element can stay on its way to the filter
   localparam int PENDING_SPAN   = 64;
 
@@ -365,6 +362,13 @@ module load_order_checker_tb;
   int          rr_pct;
   int          rr_force;
   logic        rr_now;
+  int          rr_stretch;
+  int          rr_left;
+  logic        rr_level;
+  logic        rr_took_last;
+  longint      rr_back_to_back;
+  int          rr_run;
+  int          rr_longest;
 
   // ---------------------------------------------------------------
   // ROB model
@@ -387,7 +391,12 @@ module load_order_checker_tb;
   bit          flush_pending;
   longint      flush_pending_abs;
 
-  longint      last_snoop_bankset [256];
+  // The ROB sees lsu_squash through a register, one cycle late
+  longint      rob_squash_pos;
+  longint      rob_squash_next;
+  longint      retires_at_limit;
+  longint      retires_in_squash;
+  bit          squash_into_retire;
 
   // ---------------------------------------------------------------
   // Reference model of the window
@@ -573,7 +582,6 @@ module load_order_checker_tb;
     for (int b = 0; b < 256; b++) begin
       holders[b].delete();
       bad_ways[b] = 0;
-      last_snoop_bankset[b] = -NEVER;
     end
     line_last_intake.delete();
     for (int h = 0; h < HIST; h++) begin
@@ -585,6 +593,9 @@ module load_order_checker_tb;
     beat_held = 0;
     retire_pending = 0;
     flush_pending = 0;
+    rr_took_last = 0;
+    rob_squash_pos = NEVER;
+    rob_squash_next = NEVER;
     force_retire = 0;
     force_flush = 0;
     counters_reset();
@@ -887,9 +898,23 @@ module load_order_checker_tb;
       rr_now = 1'b1;
     else if (rr_force >= 0)
       rr_now = rr_force[0];
-    else
+    else if (rr_stretch > 0) begin
+      // hold the level for a stretch, often a long one, since ready is not registered
+      if (rr_left == 0) begin
+        rr_level = chance(rr_pct);
+        rr_left = chance(50) ? 1 : 1 + rnd(rr_stretch);
+      end
+      rr_left--;
+      rr_now = rr_level;
+    end else
       rr_now = chance(rr_pct);
     lsu_replay_ready = rr_now;
+    if (rr_now)
+      rr_run++;
+    else
+      rr_run = 0;
+    if (rr_run > rr_longest)
+      rr_longest = rr_run;
   endfunction
 
   function automatic void drive_snoops(longint n);
@@ -941,15 +966,17 @@ module load_order_checker_tb;
 
   function automatic void rob_cycle(longint n);
     longint start = retired_seq + (retire_pending ? retire_pending_count : 0);
-    longint squash_pos = NEVER;
     longint newest_intake = -NEVER;
+    bit at_limit = 0;
     int count = 0;
 
     rob_retire_now = 0;
     rob_flush_now = 0;
     rob_count_now = 0;
-    if (s_sq_v && s_sq_slot < depth)
-      squash_pos = abs_of(s_sq_slot);
+
+    // register this cycle's squash for the next one
+    rob_squash_pos = rob_squash_next;
+    rob_squash_next = (s_sq_v && s_sq_slot < depth) ? abs_of(s_sq_slot) : NEVER;
 
     if (force_retire > 0) begin
       count = force_retire;
@@ -958,28 +985,29 @@ module load_order_checker_tb;
       int most = 1 + rnd(rob_max);
       for (longint k = start; count < most; k++) begin
         int s = slot_of(k);
-        int b;
-        if (k >= prog_end || k >= rob_hold_at || k >= squash_pos)
+        if (k >= prog_end || k >= rob_hold_at || k >= rob_squash_pos)
           break;
         if (flush_pending && k >= flush_pending_abs)
           break;
+        // a slot squashed in an earlier cycle stays held until its next intake
         if (ref_st[s] != R_PERF || lsu_st[s] != L_DONE)
           break;
         if (ref_last_intake[s] > newest_intake)
           newest_intake = ref_last_intake[s];
-        if (newest_intake + RETIRE_GAP > n)
+        if (newest_intake + RETIRE_DELAY > n)
           break;
-        b = bankset_of(ref_addr[s]);
-        if (n - last_snoop_bankset[b] <= SNOOP_SHADOW)
-          break;
-        if (n - ref_last_intake[s] <= FULL_SHADOW && set_load(b, ref_addr[s][51:6], retired_seq) >= 4)
-          break;
+        if (newest_intake + RETIRE_DELAY == n)
+          at_limit = 1;
         count++;
       end
     end
     if (count > 0) begin
       rob_retire_now = 1;
       rob_count_now = count;
+      if (at_limit)
+        retires_at_limit++;
+      if (s_sq_v)
+        retires_in_squash++;
     end
 
     if (force_flush) begin
@@ -1004,6 +1032,7 @@ module load_order_checker_tb;
   // ---------------------------------------------------------------
   // Reference checks
 
+  // An older slot not performed after some edge from t0-3 to t0, so performed at t0-2 or later or not at all
   function automatic bit early_loose(longint pos, longint t0);
     for (longint t = t0 - 3; t <= t0; t++)
       if (t >= 0 && ou_hist[t % HIST] < pos)
@@ -1296,6 +1325,15 @@ module load_order_checker_tb;
     if (pos < flush_from)
       check_allowed(n, s, pos);
 
+    // the ROB may have sampled these retires before it could see the squash
+    if (pos < flush_from) begin
+      longint reach = retired_seq + (retire_pending ? retire_pending_count : 0) + (rob_retire_now ? rob_count_now : 0);
+      if (pos < reach) begin
+        fail($sformatf("squash at slot %0d names a slot whose retire the ROB sampled before it could see the squash (retire rule kept)", s));
+        squash_into_retire = 1;
+      end
+    end
+
     for (int i = owed.size() - 1; i >= 0; i--)
       if (owed[i].t0 < n && pos <= owed[i].pos) begin
         latency_log_t rec;
@@ -1330,7 +1368,7 @@ module load_order_checker_tb;
     for (int i = 0; i < retire_pending_count; i++) begin
       int s = slot_of(retired_seq);
       if (ref_st[s] != R_PERF || lsu_st[s] != L_DONE) begin
-        if (!expect_errors)
+        if (!expect_errors && !squash_into_retire)
           fail($sformatf("bench: the ROB retired slot %0d in state %s", s, ref_st[s].name()));
       end else begin
         check_consumer(s);
@@ -1383,7 +1421,6 @@ module load_order_checker_tb;
       if (lsu_line[pool_q[i]] == item.line)
         lsu_ver[pool_q[i]] = mem_read(item.line);
 
-    last_snoop_bankset[b] = n;
     rec.t0 = n;
     rec.line = line;
     snoop_hist.push_back(rec);
@@ -1423,8 +1460,11 @@ module load_order_checker_tb;
   function automatic void check_deadlines(longint n);
     for (int i = owed.size() - 1; i >= 0; i--)
       if (n >= owed[i].t0 + SQUASH_BOUND + 1) begin
+        string way_note = "";
+        if (owed[i].parity)
+          way_note = " (on a way with bad parity)";
         fail($sformatf("snoop at cycle %0d owed a squash at or before slot %0d%s, none within %0d cycles",
-                       owed[i].t0, owed[i].slot, owed[i].parity ? " (on a way with bad parity)" : "", SQUASH_BOUND));
+                       owed[i].t0, owed[i].slot, way_note, SQUASH_BOUND));
         owed.delete(i);
       end
   endfunction
@@ -1460,8 +1500,12 @@ module load_order_checker_tb;
     snoop_taken[0] = snoop_v[0] && s_snoop_ready[0];
     snoop_taken[1] = snoop_v[1] && s_snoop_ready[1];
 
-    if (take_beat)
+    if (take_beat) begin
+      if (rr_took_last)
+        rr_back_to_back++;
       do_replay(n);
+    end
+    rr_took_last = take_beat;
 
     if (flush_pending) begin
       flush_from = flush_pending_abs;
@@ -1726,10 +1770,15 @@ module load_order_checker_tb;
       fail($sformatf("%s: squash or replay valid did not fall at once", what));
   endfunction
 
+  logic req_at_core_reset;
+  logic ack_at_core_reset;
+
   // Assert at a random point in the first half of a cycle, so the engine's next step sees it
   task automatic core_reset_assert();
     @(posedge clk_core);
     #(core_offset());
+    req_at_core_reset = reg_req;
+    ack_at_core_reset = reg_ack;
     rst_core_n = 1'b0;
     core_reset_on = 1;
     core_reset_count++;
@@ -1778,6 +1827,20 @@ module load_order_checker_tb;
     if (engine_on && !rst_reg_n && reg_probe && reg_ack)
       fail("reg_ack high while rst_reg_n is asserted");
 
+  // No rising acknowledge while the core is in reset
+  longint req_in_core_reset;
+  longint ack_rises;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    if (engine_on && $realtime > 1.0 && rst_core_n === 1'b0)
+      fail("reg_ack rose while rst_core_n is asserted");
+  end
+
+  always @(negedge clk_reg)
+    if (engine_on && rst_core_n === 1'b0 && reg_req === 1'b1)
+      req_in_core_reset++;
+
   // ---------------------------------------------------------------
   // Test helpers
 
@@ -1812,6 +1875,8 @@ module load_order_checker_tb;
     lane_by_bank = 0;
     rr_pct = 100;
     rr_force = -1;
+    rr_stretch = 0;
+    rr_left = 0;
     rob_auto = 1;
     rob_pct = 100;
     rob_max = 7;
@@ -2091,6 +2156,85 @@ module load_order_checker_tb;
     drain("latency", 600);
   endtask
 
+  // Both channels stream snoops to one bank while intake keeps feeding that bank.
+  // The snooped elements come after the fed ones, so their squashes leave the feed performed,
+  // and they replay slowly, so that their second intakes take little of the bank.
+  task automatic latency_starve(input int bank);
+    longint hold;
+    longint feed [$];
+    longint snooped [$];
+    int lines [$];
+    int sets [$];
+    int fed = 0;
+    int accepted = 0;
+    int cycles = 0;
+    int next_line;
+    int owed_start;
+    longint snoops_start;
+    int gated = 0;
+
+    begin_case($sformatf("stream of snoops from both channels to bank %0d while intake feeds it", bank));
+    for (int i = 0; i < 64; i++)
+      sets.push_back(i);
+    shuffle_ints(sets);
+    hold = add_elem(fresh_line((bank + 1) % 4, rnd(64)), 0);
+    for (int i = 0; i < 32; i++)
+      feed.push_back(add_elem(fresh_line(bank, sets[8 + i]), rnd(64)));
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(fresh_line(bank, sets[i]));
+      snooped.push_back(add_elem(lines[i], rnd(64)));
+      issue(snooped[i], -1, 0);
+      lsu_rep_lat[slot_of(snooped[i])] = 120;
+    end
+    foreach (snooped[i])
+      wait_performed(snooped[i], 60, "latency");
+    wait_cycles(12);
+
+    // snoop the youngest line first, so that each snoop of a round owes its own squash
+    next_line = lines.size() - 1;
+    owed_start = owed_total;
+    snoops_start = ev[EV_SNOOP];
+    while (cycles < 1500 && accepted < feed.size()) begin
+      for (int c = 0; c < 2; c++)
+        if (snoop_q[c].size() < 2) begin
+          snoop_push(c, lines[next_line], edges + 1, 0);
+          next_line = (next_line == 0) ? lines.size() - 1 : next_line - 1;
+        end
+      if (fed < feed.size() && cycles % 2 == 0)
+        issue(feed[fed++], -1, 0);
+      wait_cycles(1);
+      cycles++;
+      if (snoop_l2_valid && snoop_l1_valid && !snoop_l2_ready && !snoop_l1_ready)
+        gated++;
+      accepted = 0;
+      foreach (feed[i])
+        if (performed(feed[i]))
+          accepted++;
+    end
+    say($sformatf("latency: %0d cycles, %0d snoops, %0d of %0d fed elements accepted, %0d owed squashes, both readies low for %0d cycles with both offering",
+                  cycles, ev[EV_SNOOP] - snoops_start, accepted, feed.size(), owed_total - owed_start, gated));
+    if (accepted < feed.size())
+      fail($sformatf("latency: intake to bank %0d starved behind the snoop stream, %0d of %0d elements accepted in %0d cycles",
+                     bank, accepted, feed.size(), cycles));
+    if (ev[EV_SNOOP] - snoops_start < cycles / 2)
+      fail($sformatf("bench: the snoop stream was too thin (%0d snoops in %0d cycles)", ev[EV_SNOOP] - snoops_start, cycles));
+    if (owed_total - owed_start < 8)
+      fail("latency: the snoop stream owed too few squashes to measure");
+    foreach (latency_log[i])
+      if (latency_log[i].latency > SQUASH_BOUND)
+        fail($sformatf("latency: %0d cycles under the snoop stream", latency_log[i].latency));
+
+    // let the offered snoops finish, then release the held slot
+    while ((snoop_q[0].size() > 0 || snoop_q[1].size() > 0) && cycles < 1600) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    foreach (snooped[i])
+      lsu_rep_lat[slot_of(snooped[i])] = -1;
+    issue(hold, -1, 0);
+    drain("latency", 800);
+  endtask
+
   task automatic run_latency();
     knobs_default();
     say("latency: early elements snooped on an idle checker, every bank and way, both channels");
@@ -2105,6 +2249,9 @@ module load_order_checker_tb;
     say("latency: both channels on one bank behind allocations");
     for (int offset = -3; offset <= 1; offset++)
       latency_contended(rnd(4), 8, offset, 1);
+    say("latency: snoop streams against intake of one bank");
+    for (int b = 0; b < 4; b++)
+      latency_starve(b);
     $display("FIGURE squash_latency_cycles %0d", latency_worst);
     if (latency_worst > SQUASH_BOUND)
       fail($sformatf("worst snoop-to-squash latency %0d cycles", latency_worst));
@@ -2198,6 +2345,7 @@ module load_order_checker_tb;
     prog_window = issue_window + 32;
     if (prog_window > depth - 8)
       prog_window = depth - 8;
+    rr_stretch = 64;
     producer_on = 1;
     flag_delay = 24;
   endfunction
@@ -2207,6 +2355,9 @@ module load_order_checker_tb;
     say($sformatf("random: seed %0d, mixed traffic on every interface", seed));
     random_knobs(seed);
     build_mailboxes(8, 3, 8, (seed == 2) ? 3 : 4);
+    rr_run = 0;
+    rr_longest = 0;
+    rr_back_to_back = 0;
     fork
       wait_cycles(length);
       reg_background(edges + length, 0);
@@ -2217,8 +2368,12 @@ module load_order_checker_tb;
     check_error(32'd0, "random");
     say($sformatf("random: %0d squashes, %0d replay lanes, %0d flushes, %0d owed squashes, %0d checks of overwritten data, %0d register accesses",
                   ev[EV_SQUASH], ev[EV_REPLAY], ev[EV_FLUSH], owed_total, pc_overwritten, reg_ops));
+    say($sformatf("random: %0d retires at the 12-cycle limit, %0d sampled in a squash cycle, %0d replay beats taken back to back, replay ready high for up to %0d cycles",
+                  retires_at_limit, retires_in_squash, rr_back_to_back, rr_longest));
     if (ev[EV_SQUASH] == 0 || ev[EV_REPLAY] == 0 || ev[EV_FLUSH] == 0 || owed_total == 0 || pc_overwritten == 0 || reg_ops < 20)
       fail("random: the run did not exercise squash, replay, flush, owed squashes, the producer and the registers");
+    if (retires_at_limit == 0 || retires_in_squash == 0 || rr_back_to_back < 20 || rr_longest < 32)
+      fail("random: the run did not exercise the retire limit, retires in a squash cycle and long stretches of replay ready");
   endtask
 
   // ---------------------------------------------------------------
@@ -2263,8 +2418,9 @@ module load_order_checker_tb;
 
   int handshake_length;
 
-  // Step a reset over a write of FLUSH_COUNT; kind 0 is rst_reg_n, 1 rst_core_n, 2 both
-  task automatic reset_in_transfer(input int kind, input int step);
+  // Step a reset over a write of FLUSH_COUNT; kind 0 is rst_reg_n, 1 rst_core_n, 2 both.
+  // A long core reset outlasts the acknowledge bound, so that an acknowledge in reset would show.
+  task automatic reset_in_transfer(input int kind, input int step, input bit long_core = 0);
     logic [31:0] old_value = 32'h0a00_0000 + 32'(rrnd(1 << 16));
     logic [31:0] new_value = 32'h5000_0000 + 32'(rrnd(1 << 16));
     logic [31:0] q;
@@ -2332,6 +2488,8 @@ module load_order_checker_tb;
           // a request raised in core reset must meet the reset for some cycles
           if (step < 0)
             wait (reg_req === 1'b1);
+          if (long_core)
+            repeat (2 * REG_ACK_BOUND) @(posedge clk_reg);
           repeat (3) @(posedge clk_core);
           core_reset_release();
         end else begin
@@ -2361,14 +2519,19 @@ module load_order_checker_tb;
       end else if (q != new_value && q != old_value)
         fail($sformatf("resets: %s at cycle %0d of a write: FLUSH_COUNT %h, expected %h or %h", names[kind], step, q, old_value, new_value));
     end else if (kind == 1) begin
+      // pending at the assertion means performed after the reset; acknowledged means undone
       if (step < 0) begin
         if (q != new_value)
           fail($sformatf("resets: write held over a core reset: FLUSH_COUNT %h, expected %h", q, new_value));
-      end else if (completed_before) begin
+      end else if (!req_at_core_reset) begin
         if (q != 0)
           fail($sformatf("resets: a write acknowledged before a core reset was not undone (%h)", q));
+      end else if (!ack_at_core_reset) begin
+        if (q != new_value)
+          fail($sformatf("resets: write pending at cycle %0d when rst_core_n was asserted: FLUSH_COUNT %h, expected %h after the reset",
+                         step, q, new_value));
       end else if (q != 0 && q != new_value)
-        fail($sformatf("resets: %s at cycle %0d of a write: FLUSH_COUNT %h, expected 0 or %h", names[kind], step, q, new_value));
+        fail($sformatf("resets: %s at cycle %0d of a write, acknowledge high: FLUSH_COUNT %h, expected 0 or %h", names[kind], step, q, new_value));
     end else begin
       if (step < 0) begin
         if (q != new_value)
@@ -2469,6 +2632,22 @@ module load_order_checker_tb;
       for (int step = -1; step <= handshake_length + 1; step++)
         reset_in_transfer(kind, step);
     say($sformatf("resets: a register write takes %0d clk_reg cycles", handshake_length));
+
+    say("resets: rst_core_n held past the acknowledge bound over each cycle of a register write");
+    begin
+      longint rises = ack_rises;
+      longint waited = req_in_core_reset;
+      int pending = 0;
+      for (int step = -1; step <= handshake_length + 1; step++) begin
+        reset_in_transfer(1, step, 1);
+        if (step >= 0 && req_at_core_reset && !ack_at_core_reset)
+          pending++;
+      end
+      say($sformatf("resets: %0d writes pending at the assertion, reg_req high in core reset for %0d clk_reg cycles, %0d acknowledges",
+                    pending, req_in_core_reset - waited, ack_rises - rises));
+      if (pending < 2 || req_in_core_reset - waited < (REG_ACK_BOUND + 1) * (pending + 1))
+        fail("resets: requests did not wait through the long core resets");
+    end
 
     drain("resets", 4000);
     check_all_registers("resets");
@@ -3179,6 +3358,64 @@ module load_order_checker_tb;
     issue(hold, -1, 0);
     drain("review 5", 400);
 
+    begin_case("replay's intake handed over at the effect edge of an older squash");
+    begin
+      longint z;
+      int z_line = fresh_line(3, rnd(64));
+      int guard = 0;
+      bit at_edge = 0;
+      longint q_edge = NEVER;
+      hold = add_hold(1);
+      line = fresh_line(0, rnd(64));
+      x = add_elem(line, 0);
+      z = add_elem(z_line, 0);
+      issue(x, -1, 0);
+      issue(z, -1, 0);
+      wait_performed(x, 40, "review 5");
+      wait_performed(z, 40, "review 5");
+      wait_cycles(12);
+
+      // squash z alone, and keep its replay's intake back once the LSU has executed it
+      snoop_push(1, z_line, edges + 2, 0);
+      while (ref_st[slot_of(z)] != R_SQ && guard < 40) begin
+        wait_cycles(1);
+        guard++;
+      end
+      lsu_want_lane[slot_of(z)] = -2;
+      lsu_rep_lat[slot_of(z)] = 0;
+      guard = 0;
+      while (lsu_st[slot_of(z)] != L_POOL && guard < 40) begin
+        wait_cycles(1);
+        guard++;
+      end
+      if (lsu_st[slot_of(z)] != L_POOL || ref_st[slot_of(z)] != R_RI)
+        fail("bench: the replay of the younger element was not held back");
+
+      // the older squash covers z, whose intake is offered in the squash's own cycle
+      squash_log.delete();
+      offer_on_squash = 1;
+      snoop_push(0, line, edges + 2, 0);
+      wait_cycles(20);
+      offer_on_squash = 0;
+      foreach (squash_log[i])
+        if (squash_log[i].pos == x && q_edge == NEVER)
+          q_edge = squash_log[i].edge_q;
+      foreach (intake_log[i])
+        if (intake_log[i].pos == z && intake_log[i].edge_a == q_edge)
+          at_edge = 1;
+      if (q_edge == NEVER || !at_edge)
+        fail("bench: the replay's intake was not handed over at the older squash's edge");
+      check_error(32'd0, "review 5, replay's intake at the squash's edge");
+      issue(hold, -1, 0);
+      drain("review 5", 600);
+      at_edge = 0;
+      foreach (intake_log[i])
+        if (intake_log[i].pos == z && intake_log[i].edge_a > q_edge)
+          at_edge = 1;
+      if (!at_edge)
+        fail("review 5: the element taken at the squash's edge was not replayed and taken again");
+    end
+
     begin_case("replay beat taken at the squash's effect edge");
     begin
       longint first;
@@ -3481,6 +3718,15 @@ module load_order_checker_tb;
     snoop_ids = 0;
     reread_count = 0;
     reg_ops = 0;
+    retires_at_limit = 0;
+    req_in_core_reset = 0;
+    ack_rises = 0;
+    retires_in_squash = 0;
+    squash_into_retire = 0;
+    rr_took_last = 0;
+    rr_back_to_back = 0;
+    rr_run = 0;
+    rr_longest = 0;
     reg_reset_count = 0;
     reg_probe = 0;
     core_reset_count = 0;
@@ -3517,7 +3763,7 @@ module load_order_checker_tb;
     // about twice each run's simulated time
     case (test_name)
       "workload": watchdog_ns = 15000;
-      "latency":  watchdog_ns = 12000;
+      "latency":  watchdog_ns = 24000;
       "random":   watchdog_ns = 30000;
       "resets":   watchdog_ns = 40000;
       "errors":   watchdog_ns = 25000;

@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for, with ideal clocks and estimated wires (placement only). Hold, overflow and DRC are not reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Core (um)
+     - Cells
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - S1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 73,889
+     - 9,021
+     - 
+     - `first-synthesis.rst`
+   * - P1
+     - detailed placement
+     - -547
+     - -805
+     - not run
+     - not run
+     - not run
+     - 150.2 x 225.7
+     - 93,546
+     - 9,503
+     - 49.5%
+     - `first-placement.rst`
+   * - P2
+     - detailed placement
+     - -465
+     - -615
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 92,716
+     - 9,412
+     - 44.8%
+     - `first-placement.rst`
+   * - P3
+     - detailed placement
+     - -502
+     - -730
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 94,382
+     - 9,459
+     - 44.9%
+     - `first-placement.rst`
