@@ -101,7 +101,6 @@ place-report: place
 	  --outputs $(FLOW_OUT)/7_place.rpt $(FLOW_OUT)/7_place.png \
 	  -- sh -c '$(OPENROAD) flow/place_report.tcl && \
 	    LAYOUT_BOXES=$(FLOW_OUT)/7_place_boxes.txt LAYOUT_PNG=$(FLOW_OUT)/7_place.png klayout -b -r flow/layout_image.py'
-
 	@cat $(FLOW_OUT)/7_place.rpt
 
 # Checks on the placed design, run every time
@@ -123,5 +122,5 @@ ci-flow: place-report flow-checks check-floorplan check-floorplan-cases
 include model/model.mk
 include make/ci.mk
 
-CI_SIGNOFF_CHECKS = lock,design,bench
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants
 CI_STEPS = model-selftest signoff-function ci-flow signoff-early

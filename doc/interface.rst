@@ -86,6 +86,8 @@ a snoop and an accepted element of its line whose filter     the element is matc
 row is not yet written
 ===========================================================  ==============================================================
 
+The edge at which the checker accepts a snoop is the core's acknowledgement of it. The L2 must not complete an invalidating write, nor make a later write visible to the core, before that edge. The L1 must keep a line counted as held, so that invalidations of it are still sent, until the checker has accepted its eviction.
+
 Both ``ready`` outputs are low while ``rst_core_n`` is asserted and during the clear sweep.
 
 Squash

@@ -127,7 +127,7 @@ Replay
 
 Each intake writes its element's address into the replay bank of its slot (bank = slot bits [1:0], word = slot bits [7:2]). When two lanes in one cycle need one replay bank, one of them waits in its lane.
 
-The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. In both cases the presentation stops before the entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
+The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. A slot whose element is still in an intake lane with a squash carried onto it is treated the same way, because its entry becomes squashed only when the element is checked, one edge after the squash. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. In these cases the presentation stops before the entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
 
 Because a full set squashes only an early element, and its replay waits until it is no longer early, the oldest unperformed element can always perform. A full set therefore cannot deadlock the window, and an untracked element is never early.
 
@@ -232,6 +232,13 @@ south                         retire unit, register file, register port, clock e
 ============================  ==============================================================
 
 Pins on the west and east edges use the horizontal layers M4 and M6. Pins on the north and south edges use the vertical layers M5 and M7. The west edge carries 502 pins over 216 um on two layers, a pitch of about 0.86 um per layer, or 17 M4 tracks and 13 M6 tracks. Signals route on M1 to M7, and M8 and M9 carry power alone.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS, at 0.7 V typical. M1 and M2 rails follow the cell rows. Straps run on M5 and M6 at a 5.4 um pitch (0.12 um and 0.288 um wide), on M7 at 10.8 um (0.544 um), and on M8 and M9 at 21.6 um (1.6 um), and the M9 straps are the block's supply pins. Both macro kinds bring VDD and VSS as M4 stripes across their width, so each macro gets its own M5 straps at a 2.7 um pitch, which cross every stripe and meet the core's M6 straps. The via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than the tool's default, because the default breaks the kit's via spacing rules.
+
+The drop limit is 3% of the supply on each rail, 21 mV at TT. The requirements charge 2.5 mW to each filter macro and 1.2 mW to each replay macro, 14.8 mW in all, most of it in the east column. The macros' Liberty already counts their clock energy, so each macro's Liberty power on the sustained workload is compared with its stated figure, and ``power.macro_mw`` adds only the shortfall. The block is fed from M9 at bump sites on a 40 um pitch for each rail, never from every strap. Feed points, the measured drop and the comparison of macro power are open until the first full sign-off run.
 
 Budgets
 -------

@@ -72,8 +72,8 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        foreach shape [$iterm getGeometries] {
-            if {[[$shape getTechLayer] getName] ne "M4"} continue
+        foreach {layer shape} [join [$iterm getGeometries]] {
+            if {[$layer getName] ne "M4"} continue
             set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
             if {($centre - $m4_first) % $m4_pitch} {
                 lappend macro_faults "$name pin [[$iterm getMTerm] getName] is off the M4 tracks"
@@ -84,7 +84,9 @@ foreach inst [$block getInsts] {
 }
 foreach first $macros {
     foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
-        if {[[$first getBBox] overlaps [$second getBBox]]} {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
             lappend macro_faults "[$first getName] overlaps [$second getName]"
         }
     }

@@ -31,4 +31,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Connect the supplies of the tie, port and repair cells
+global_connect
+
 write_db $out/7_place.odb

@@ -19,8 +19,8 @@ const
   ROB_WAIT : 12;
   STARVE_LIMIT : 4;
 
-  -- Rule switches. make model flips each one in a copy to show the
-  -- counterexample that it guards.
+  -- Rule switches. make model flips each one but DROP_RETIRED_SQUASH in a
+  -- copy to show the counterexample that it guards.
   PENDING_MATCH : true;
   WRITE_BLOCKS_READ : true;
   CARRY_SQUASH : true;

@@ -89,10 +89,6 @@ class Checker:
             return True
         return epoch == (self.pointer_epoch + 1) % EPOCHS and slot < self.pointer_slot
 
-    def performed(self, slot):
-        item = self.element[slot]
-        return item is not None and item.state == PERFORMED
-
     def performed_mask(self):
         mask = 0
         for slot, item in enumerate(self.element):
@@ -133,7 +129,10 @@ class Checker:
             return
 
         # set full: the checker may squash this element, or any element of
-        # another line that claimed a way of this set just before it
+        # another line that claimed a way of this set just before it, and a
+        # pending parity injection is used up without corrupting a way
+        if self.inject_from is not None and cycle >= self.inject_from:
+            self.inject_from = None
         item.full_at = item.full_at if item.full_at is not None else cycle
         for other in self.element:
             if other is not None and other.line & 0xFF == key and other.claimed \
@@ -191,7 +190,7 @@ class Checker:
             if kind == "SNOOP":
                 self.snoop(number, fields)
             elif kind == "RETIRE":
-                self.retire(number, fields, events)
+                self.retire(number, fields)
             elif kind == "FLUSH":
                 self.flush(number, fields)
             elif kind == "INJECT":
@@ -387,7 +386,7 @@ class Checker:
                 self.obligations.append(Obligation(number, line, item))
                 self.owed += 1
 
-    def retire(self, number, fields, events):
+    def retire(self, number, fields):
         count = int(fields[0])
         if not 1 <= count <= 7:
             raise Violation("retire count %d outside 1 to 7" % count)

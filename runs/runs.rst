@@ -66,3 +66,15 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 9,459
      - 44.9%
      - `first-placement.rst`
+   * - P4
+     - detailed placement
+     - -484
+     - -450
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 96,572
+     - 9,680
+     - 45.5%
+     - `first-placement.rst`
