@@ -30,10 +30,11 @@ Open items with their figures are listed in `signoff/pending`. RTL freeze has no
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and testbench, the flow through placement with its checks, early sign-off on the placed database, the floorplan check |
+| `make ci` | the test command: the reference model's self-test, sign-off of lock, design, testbench and mutants, the flow through placement with its checks and the floorplan check, and early sign-off on the placed database |
 | `make synth`, `make place` | the flow's stages, each restarted only when the content of its inputs changes |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; not run in CI) |
-| `make bench` | the testbench runs on the RTL with Verilator |
+| `make signoff-function` | `signoff`'s lock, design, bench and mutants checks on the RTL |
+| `make signoff-early` | `signoff --early` on the placed database |
 
 `.ci/run` calls `make ci`. The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Verilator, Python 3, the ASAP7 platform under `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off. `build/` holds every generated file and may be a link to a cache folder.
 
