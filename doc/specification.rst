@@ -217,7 +217,7 @@ The window is clock-gated in groups of four entries, and the event counters and 
 Floorplan
 ---------
 
-The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 144 um by 216 um at 3:2. The outline is fixed at RTL freeze from the first routed run.
+The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 144 um by 216 um at 3:2. The first placement of the full RTL (run P1 in the runs table) already reached 49.5% with that outline before the clock tree, so the trial outline is sized from a projected 10,700 um2 of routed cells instead: a core of about 157.5 um by 236.5 um. The outline is fixed at RTL freeze from the first routed run.
 
 ============================  ==============================================================
 Region                        Contents
@@ -231,7 +231,7 @@ west band, lower 120 um       squash output, replay macros (a 112 um column), pi
 south                         retire unit, register file, register port, clock entry, scan ports
 ============================  ==============================================================
 
-Pins on the west and east edges use the horizontal layers M4 and M6. Pins on the north and south edges use the vertical layers M5 and M7. The west edge carries 502 pins over 216 um on two layers, a pitch of about 0.86 um per layer, or 17 M4 tracks and 13 M6 tracks. Signals route on M1 to M7, and M8 and M9 carry power alone.
+Pins on the west and east edges use the horizontal layers M4 and M6. Pins on the north and south edges use the vertical layers M5 and M7. The west edge carries 502 pins on two layers. The intake pins (248) share the upper 85 um, a pitch of about 0.69 um per layer, and the squash and replay pins (254) the lower 120 um, about 0.94 um per layer. Signals route on M1 to M7, and M8 and M9 carry power alone.
 
 Power grid
 ----------
