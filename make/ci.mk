@@ -2,8 +2,11 @@
 
 SIGNOFF_CONFIG = signoff/load_order_checker.toml
 SIGNOFF_OUT = build/signoff-runs
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+SIGNOFF_CHAINS = $(FLOW_OUT)/8_stitch_chains.json
+SIGNOFF_STEPS = signoff-full signoff-scan-shift signoff-fourstate signoff-floorplan signoff-clock-slew signoff-cases
 
-.PHONY: ci signoff-function signoff-early signoff
+.PHONY: ci signoff-function signoff-early signoff $(SIGNOFF_STEPS)
 
 # Lock, design and testbench, with mutants, on the RTL
 signoff-function:
@@ -15,10 +18,58 @@ signoff-early: place
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/7_place.odb --out $(SIGNOFF_OUT)/early
 
-# Every check on the final database
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# Every check and script on the final database
+# Each step runs even when one before it failed. The table of figures is
+# written from whatever the steps left, and the target fails after it.
+signoff: final
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; python3 scripts/ci_steps.py $(SIGNOFF_STEPS) || status=1; \
+	python3 scripts/signoff_table.py --report $(SIGNOFF_OUT)/full/report.json --out runs/signoff.csv \
+	  --logs $(foreach step,$(filter-out signoff-full,$(SIGNOFF_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) || status=1; \
+	exit $$status
+
+# Run signoff, which passes here only on SIGNOFF PASS
+signoff-full:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi
+
+# Shift a pattern through every chain of the final netlist
+signoff-scan-shift:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@python3 scripts/scan_shift.py --chains $(SIGNOFF_CHAINS) --odb $(FLOW_OUT)/12_final.odb \
+	  --out $(SIGNOFF_OUT)/scan_shift 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; exit $${PIPESTATUS[0]}
+
+# Judge the outputs for unknown values around each reset
+signoff-fourstate:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@python3 tests/fourstate/run.py --out $(SIGNOFF_OUT)/fourstate 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
+	exit $${PIPESTATUS[0]}
+
+# Hold the routed database to the floorplan and scan targets
+signoff-floorplan:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --stage routed \
+	  --chains $(SIGNOFF_CHAINS) $(FLOW_OUT)/12_final.odb 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; exit $${PIPESTATUS[0]}
+
+# Measure the slew at every clock pin in both modes at SS, TT and FF
+signoff-clock-slew:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@python3 scripts/clock_slew.py --odb $(FLOW_OUT)/12_final.odb --mode func=constraints/func.sdc \
+	  --mode shift=constraints/shift.sdc --out $(SIGNOFF_OUT)/clock_slew 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
+	exit $${PIPESTATUS[0]}
+
+# Show that each of these scripts fails on its bad cases
+signoff-cases:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@{ status=0; \
+	  python3 tests/cases/scan_shift/run_cases.py $(SIGNOFF_OUT)/cases/scan_shift || status=1; \
+	  python3 tests/cases/fourstate/run_cases.py $(SIGNOFF_OUT)/cases/fourstate || status=1; \
+	  python3 tests/cases/clock_slew/run_cases.py $(SIGNOFF_OUT)/cases/clock_slew || status=1; \
+	  $(OPENROAD_PYTHON) tests/cases/floorplan/run_cases.py $(FLOW_OUT)/7_place.odb || status=1; \
+	  echo "signoff-cases: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status; } 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/$@.log; exit $${PIPESTATUS[0]}
 
 ci:
 	python3 scripts/ci_steps.py $(CI_STEPS)

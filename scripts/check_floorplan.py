@@ -1,6 +1,7 @@
 # Floorplan check
 
 import argparse
+import json
 import re
 import sys
 
@@ -16,12 +17,26 @@ FLUSH_UM = 0.5
 SLVT_LIMIT = 25.0
 SIGNAL_TOP = "M7"
 SNOOP_CORNER_UM = 60.0
+CHAINS_PER_CLOCK = {"clk_core": 8, "clk_reg": 1}
+CHAIN_BALANCE_PCT = 10.0
 
 failures = []
 
 
-def report(item, passed, figure):
+# Fail, never pass, when the check itself breaks
+def crashed(kind, value, trace):
+    sys.__excepthook__(kind, value, trace)
+    print(f"check_floorplan: FAIL (the check stopped: {value})")
+    sys.exit(2)
+
+
+sys.excepthook = crashed
+
+
+def report(item, passed, figure, value=None, limit=""):
     print(f"{item:<24} {'PASS' if passed else 'FAIL'}  {figure}", flush=True)
+    if value is not None:
+        print(f"FIGURE {value[0]} {value[1]:.3f} {limit}")
     if not passed:
         failures.append(item)
 
@@ -49,8 +64,12 @@ def bank_index(inst):
 
 parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan targets.")
 parser.add_argument("--settings", required=True)
+parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+parser.add_argument("--chains", help="chain list from the stitch step")
 parser.add_argument("database")
 args = parser.parse_args()
+if args.stage == "routed" and not args.chains:
+    parser.error("--stage routed needs --chains")
 
 try:
     settings = read_settings(args.settings)
@@ -66,6 +85,10 @@ try:
     block = design.getBlock()
     if block is None:
         raise ValueError("the database holds no block")
+    chain_list = None
+    if args.chains:
+        with open(args.chains) as handle:
+            chain_list = json.load(handle)["chains"]
 except Exception as error:
     print(f"check_floorplan: cannot read the inputs: {error}")
     print("check_floorplan: FAIL")
@@ -78,7 +101,7 @@ core_left, core_bottom, core_right, core_top = (value / dbu for value in
 core_width = core_right - core_left
 core_height = core_top - core_bottom
 target = float(settings["FLOORPLAN_UTILIZATION"])
-print(f"check_floorplan: {args.database}, settings {args.settings}")
+print(f"check_floorplan: {args.database} as {args.stage}, settings {args.settings}")
 
 # Sum cell, tap and macro areas
 instances = list(block.getInsts())
@@ -95,7 +118,8 @@ def area_of(insts):
 macro_area = area_of(macros)
 cell_area = area_of(cells)
 utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() == "SIGNAL")
+wired_nets = sum(1 for net in block.getNets() if net.getSigType() in ("SIGNAL", "CLOCK") and net.getWire() is not None)
+routed = args.stage == "routed"
 report("placed instances", not unplaced and cells, f"{len(cells)} cells and {len(macros)} macros, {len(unplaced)} unplaced")
 
 # Check the utilization, planned and measured
@@ -107,13 +131,15 @@ report("planned utilization", abs(projected - target) <= UTILIZATION_BAND,
 low, high = ROUTED_BAND if routed else PLACED_BAND
 stage = "routed" if routed else "placed"
 report("utilization", target + low <= utilization <= target + high,
-       f"{utilization:.2f}% {stage} (cells, taps and macros over the core), band {target + low:.0f} to {target + high:.0f}%")
+       f"{utilization:.2f}% {stage} (cells, taps and macros over the core), band {target + low:.0f} to {target + high:.0f}%",
+       ("utilization_pct", utilization), f"{target + low:.0f}..{target + high:.0f}")
 
 # Check the aspect ratio
 aspect = core_height / core_width
 wanted = float(settings["FLOORPLAN_ASPECT"])
 report("aspect ratio", abs(aspect - wanted) <= ASPECT_BAND and core_height > core_width,
-       f"core {core_width:.2f} x {core_height:.2f} um, height over width {aspect:.3f}, target {wanted}")
+       f"core {core_width:.2f} x {core_height:.2f} um, height over width {aspect:.3f}, target {wanted}",
+       ("aspect", aspect), f"{wanted - ASPECT_BAND:.2f}..{wanted + ASPECT_BAND:.2f}")
 
 # Check the macro columns
 filter_banks = sorted((inst for inst in macros if inst.getMaster().getName() == settings["MACRO_FILTER_MASTER"]),
@@ -234,11 +260,20 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None or power:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            break
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif step == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer()
+        elif step == odb.dbWireDecoder.VIA:
+            layer = decoder.getVia().getTopLayer()
         if layer is not None and layer_number(layer.getName()) > layer_number(SIGNAL_TOP):
             faults.append(f"signal net {net.getName()} routed on {layer.getName()}")
             break
@@ -246,18 +281,22 @@ top_supply = {box.getTechLayer().getName() for net in block.getNets() if net.get
               for swire in net.getSWires() for box in swire.getWires() if not box.isVia()}
 if not {"M8", "M9"} <= top_supply:
     faults.append(f"no supply straps on M8 and M9 (found {' '.join(sorted(top_supply))})")
+if routed and not wired_nets:
+    faults.append("no signal net is routed")
 report("routing layers", not faults, "; ".join(faults[:5]) or
-       f"signals M1 to {SIGNAL_TOP} ({'routed' if routed else 'not routed yet'}), M8 and M9 power only")
+       f"signals M1 to {SIGNAL_TOP} ({wired_nets} nets routed), M8 and M9 power only")
 
 # Check the SLVT share
 vt = {"L": 0, "R": 0, "SL": 0}
-for inst in cells:
+logic_cells = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
+for inst in logic_cells:
     match = re.search(r"_ASAP7_75t_(SL|L|R)$", inst.getMaster().getName())
     if match:
         vt[match.group(1)] += 1
-share = 100.0 * vt["SL"] / len(cells) if cells else 100.0
+share = 100.0 * vt["SL"] / len(logic_cells) if logic_cells else 100.0
 report("SLVT share", share <= SLVT_LIMIT,
-       f"{share:.1f}% of {len(cells)} cells (LVT {vt['L']}, RVT {vt['R']}, SLVT {vt['SL']}), limit {SLVT_LIMIT:.0f}%")
+       f"{share:.1f}% of {len(logic_cells)} cells, taps aside (LVT {vt['L']}, RVT {vt['R']}, SLVT {vt['SL']}), limit {SLVT_LIMIT:.0f}%",
+       ("slvt_share_pct", share), f"<={SLVT_LIMIT:.0f}")
 
 
 # Check the scan chains once they are stitched
@@ -282,6 +321,20 @@ def follow(net, seen):
 scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDF")]
 
 
+def scan_outputs(net, depth):
+    """Scan output ports that a net reaches, forward through buffers and inverters."""
+    found = [term.getName() for term in net.getBTerms() if term.getName().startswith("scan_out")]
+    if depth == 0:
+        return found
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            out = next(term for term in inst.getITerms() if term.isOutputSignal()).getNet()
+            if out is not None:
+                found += scan_outputs(out, depth - 1)
+    return found
+
+
 def source_of(iterm):
     """The instance that drives a pin, looking back through buffers and inverters."""
     net = iterm.getNet()
@@ -302,7 +355,9 @@ def tied_back(inst):
 
 
 stitched = [inst for inst in scan_flops if not tied_back(inst)]
-if not stitched:
+if not stitched and routed:
+    report("scan chains", False, f"no chain is stitched: every one of {len(scan_flops)} scan flops takes its own output")
+elif not stitched:
     print(f"{'scan chains':<24} SKIP  no chain is stitched yet: every one of {len(scan_flops)} "
           f"scan flops takes its own output as scan input", flush=True)
 else:
@@ -329,7 +384,7 @@ else:
             clock_net = flop.findITerm("CLK").getNet()
             clocks.add(clock_net.getName() if clock_net else "none")
             net = flop.findITerm("QN").getNet()
-        ends = [term.getName() for term in (net.getBTerms() if net else []) if term.getName().startswith("scan_out")]
+        ends = scan_outputs(net, 8) if net is not None else []
         if not ends:
             faults.append(f"the chain from {bterm.getName()} ends after {length} flops on no scan output")
         print(f"    chain {bterm.getName()}: {length} flops, {len(clocks)} clock nets at the flops")
@@ -337,6 +392,74 @@ else:
     if left:
         faults.append(f"{left} scan flops on no chain")
     report("scan chains", chains == 9 and not faults, "; ".join(faults[:5]) or f"{chains} chains, {len(visited)} flops")
+
+
+
+# Check the chain list against the database
+def clock_port(iterm):
+    """The input port that clocks a pin, back through buffers, inverters and clock gates."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if inst.findITerm("GCLK") is not None:
+            net = inst.findITerm("CLK").getNet()
+            continue
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+if chain_list is not None:
+    faults = []
+    by_name = {inst.getName().replace("\\", ""): inst for inst in scan_flops}
+    counts = {}
+    listed = {}
+    lengths = {}
+    for chain in chain_list:
+        counts[chain["clock"]] = counts.get(chain["clock"], 0) + 1
+        lengths.setdefault(chain["clock"], []).append(len(chain["flops"]))
+        for end in ("scan_in", "scan_out"):
+            if block.findBTerm(chain[end]) is None and block.findBTerm(re.sub(r"\[(\d+)\]", r"\\[\1\\]", chain[end])) is None:
+                faults.append(f"{chain['name']}: no port {chain[end]}")
+        wrong_clock = 0
+        for name in chain["flops"]:
+            if name in listed:
+                faults.append(f"{name} is in {listed[name]} and {chain['name']}")
+                continue
+            listed[name] = chain["name"]
+            inst = by_name.get(name)
+            if inst is None:
+                faults.append(f"{chain['name']}: {name} is not a scan flop of the database")
+            elif clock_port(inst.findITerm("CLK")) != chain["clock"]:
+                wrong_clock += 1
+        if wrong_clock:
+            faults.append(f"{chain['name']}: {wrong_clock} flops are not clocked by {chain['clock']}")
+    if counts != CHAINS_PER_CLOCK:
+        faults.append(f"chains by clock {counts}, not {CHAINS_PER_CLOCK}")
+    unlisted = len(set(by_name) - set(listed))
+    if unlisted:
+        faults.append(f"{unlisted} scan flops are on no listed chain")
+    for clock, sizes in lengths.items():
+        spread = 100.0 * (max(sizes) - min(sizes)) / max(sizes) if max(sizes) else 100.0
+        if spread > CHAIN_BALANCE_PCT:
+            faults.append(f"{clock} chains of {min(sizes)} to {max(sizes)} flops differ by {spread:.1f}%")
+    summary = ", ".join(f"{clock} {len(sizes)} of {min(sizes)} to {max(sizes)} flops" for clock, sizes in sorted(lengths.items()))
+    report("scan chain list", not faults, "; ".join(faults[:5]) or
+           f"{len(chain_list)} chains ({summary}), {len(listed)} flops each once, balanced within {CHAIN_BALANCE_PCT:.0f}%",
+           ("scan_chain_spread_pct", max(100.0 * (max(sizes) - min(sizes)) / max(max(sizes), 1) for sizes in lengths.values())),
+           f"<={CHAIN_BALANCE_PCT:.0f}")
+elif routed:
+    report("scan chain list", False, "no chain list given")
 
 if failures:
     print(f"check_floorplan: FAIL ({', '.join(failures)})")

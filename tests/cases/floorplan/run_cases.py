@@ -73,6 +73,29 @@ def make_case(case, database, out_database, out_settings):
             if moved >= wanted:
                 break
 
+    # Route one signal net on M8
+    elif change == "wire_on_m8":
+        net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is None
+                   and len(net.getITerms()) >= 2)
+        wire = odb.dbWire.create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        encoder.newPath(block.getTech().findLayer("M8"), "ROUTED")
+        core = block.getCoreArea()
+        encoder.addPoint(core.xMin() + 4000, core.yMin() + 4000)
+        encoder.addPoint(core.xMin() + 8000, core.yMin() + 4000)
+        encoder.end()
+
+    # Take the M9 straps off both supply nets
+    elif change == "strip_m9":
+        for net in block.getNets():
+            if net.getSigType() not in ("POWER", "GROUND"):
+                continue
+            for swire in net.getSWires():
+                for box in list(swire.getWires()):
+                    if not box.isVia() and box.getTechLayer().getName() == "M9":
+                        odb.dbSBox.destroy(box)
+
     with open(SETTINGS) as handle:
         text = handle.read()
     if change == "setting":
@@ -82,6 +105,61 @@ def make_case(case, database, out_database, out_settings):
     with open(out_settings, "w") as handle:
         handle.write(text)
     design.writeDb(out_database)
+
+
+def make_chains(database, out_chains):
+    """Write a chain list that the database agrees with: each clock's scan flops by name, cut into equal chains."""
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(database)
+    block = design.getBlock()
+    by_clock = {}
+    for inst in block.getInsts():
+        if inst.getMaster().findMTerm("SI") is None:
+            continue
+        net = inst.findITerm("CLK").getNet()
+        for _ in range(64):
+            ports = [term.getName() for term in net.getBTerms()]
+            if ports:
+                break
+            driver = next(term for term in net.getITerms() if term.isOutputSignal()).getInst()
+            source = driver.findITerm("CLK") if driver.findITerm("GCLK") else next(
+                term for term in driver.getITerms() if term.isInputSignal())
+            net = source.getNet()
+        by_clock.setdefault(ports[0], []).append(inst.getName().replace("\\", ""))
+    chains = []
+    index = 0
+    for clock, count in (("clk_core", 8), ("clk_reg", 1)):
+        flops = sorted(by_clock.get(clock, []))
+        for part in range(count):
+            chains.append({"name": f"chain{index}", "clock": clock, "scan_in": f"scan_in[{index}]",
+                           "scan_out": f"scan_out[{index}]",
+                           "flops": flops[part * len(flops) // count:(part + 1) * len(flops) // count]})
+            index += 1
+    with open(out_chains, "w") as handle:
+        json.dump({"chains": chains}, handle)
+
+
+def change_chains(case, good_chains, out_chains):
+    """Write one bad chain list from the good one."""
+    with open(good_chains) as handle:
+        chains = json.load(handle)["chains"]
+    change = case["chains_change"]
+    if change == "duplicate":
+        chains[1]["flops"].append(chains[0]["flops"][0])
+    elif change == "drop_chain":
+        chains[1]["flops"] += chains[0]["flops"]
+        del chains[0]
+    elif change == "unbalance":
+        moved = len(chains[0]["flops"]) // 5
+        chains[1]["flops"] += chains[0]["flops"][:moved]
+        chains[0]["flops"] = chains[0]["flops"][moved:]
+    elif change == "wrong_clock":
+        chains[0]["flops"][0], chains[8]["flops"][0] = chains[8]["flops"][0], chains[0]["flops"][0]
+    with open(out_chains, "w") as handle:
+        json.dump({"chains": chains}, handle)
 
 
 def item_status(output, item):
@@ -94,6 +172,9 @@ def main():
         case = json.loads(sys.argv[2])
         make_case(case, *sys.argv[3:6])
         return 0
+    if sys.argv[1] == "--make-chains":
+        make_chains(*sys.argv[2:4])
+        return 0
 
     database = sys.argv[1]
     scratch = os.path.join(os.environ.get("FLOW_SCRATCH", "build/flow-scratch"), "floorplan-cases")
@@ -101,10 +182,19 @@ def main():
     with open(os.path.join(HERE, "cases.json")) as handle:
         cases = json.load(handle)
 
+    # Write a chain list that agrees with the database
+    good_chains = os.path.join(scratch, "chains.json")
+    made = subprocess.run(OPENROAD + [os.path.abspath(__file__), "--make-chains", database, good_chains],
+                          capture_output=True, text=True)
+    if made.returncode != 0:
+        print(f"run_cases: the chain list was not made\n{made.stdout}{made.stderr}")
+        return 1
+
     # Run the check on the good inputs first
     # Each expected item must pass there, so that a failure below comes from
     # the bad input alone.
-    good = subprocess.run(OPENROAD + [CHECK, "--settings", SETTINGS, database], capture_output=True, text=True)
+    good = subprocess.run(OPENROAD + [CHECK, "--settings", SETTINGS, "--chains", good_chains, database],
+                          capture_output=True, text=True)
     passed = failed = 0
     for case in cases:
         status = item_status(good.stdout, case["expect"])
@@ -122,7 +212,12 @@ def main():
             print(f"[{case['name']}] FAIL: the bad input was not made\n{made.stdout}{made.stderr}")
             failed += 1
             continue
-        result = subprocess.run(OPENROAD + [CHECK, "--settings", bad_settings, bad_database],
+        bad_chains = good_chains
+        if "chains_change" in case:
+            bad_chains = os.path.join(scratch, case["name"] + ".json")
+            change_chains(case, good_chains, bad_chains)
+        result = subprocess.run(OPENROAD + [CHECK, "--settings", bad_settings, "--chains", bad_chains,
+                                            "--stage", case.get("stage", "placed"), bad_database],
                                 capture_output=True, text=True)
         status = item_status(result.stdout, case["expect"])
         line = next((text for text in result.stdout.splitlines() if text.startswith(case["expect"])), "")

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# Sign-off figures table
+
+import argparse
+import csv
+import json
+import os
+import re
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser(description="Write the recorded figures of a sign-off run and of the project's scripts.")
+parser.add_argument("--report", required=True, help="report.json of the full signoff run")
+parser.add_argument("--logs", nargs="*", default=[], metavar="NAME=LOG", help="a script's name and its log")
+parser.add_argument("--out", default="runs/signoff.csv")
+args = parser.parse_args()
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                              check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        sys.exit(f"signoff_table: cannot read the commit: {error}")
+    return head + ("-modified" if changed else "")
+
+
+revision = commit()
+rows = []
+problems = []
+
+# Read the signoff report
+# The first three columns are the ones that signoff's record check reads, so
+# this file serves it as well. Rows of other names are the scripts' own.
+try:
+    with open(args.report) as handle:
+        report = json.load(handle)
+    name = report["name"]
+    verdict = report["verdict"]
+    checks = report["checks"]
+except (OSError, ValueError, KeyError) as error:
+    sys.exit(f"signoff_table: cannot read {args.report}: {error}")
+print(f"signoff_table: {args.report}: {name}, SIGNOFF {verdict}, {len(checks)} checks")
+goals = {}
+for item in checks.get("goals", {}).get("items", []):
+    goals[item["name"]] = item.get("text", "")
+for check, result in sorted(checks.items()):
+    figures = result.get("figures", {})
+    status = result.get("status", "unknown").upper()
+    if not figures:
+        rows.append([name, f"{check}_verdict", 1 if status in ("PASS", "N/A") else 0, check, "", status, revision])
+    for figure, value in sorted(figures.items()):
+        number = value.get("value") if isinstance(value, dict) else value
+        limit = goals.get(figure, "")
+        rows.append([name, figure, number, check, limit, status, revision])
+if report.get("not_run"):
+    problems.append(f"signoff checks that did not run: {' '.join(report['not_run'])}")
+
+# Read each script's log
+# Every script prints FIGURE lines (name, value, limit) and ends with its
+# verdict. A log without a verdict counts as a failure.
+for entry in args.logs:
+    script, _, log = entry.partition("=")
+    try:
+        with open(log) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        rows.append([script, "verdict", 0, script, "", "MISSING", revision])
+        problems.append(f"{script}: no log ({error})")
+        continue
+    verdicts = [match.group(1) for line in lines for match in [re.match(r"^\S+: (PASS|FAIL)\b", line)] if match]
+    status = verdicts[-1] if verdicts else "NO VERDICT"
+    figures = 0
+    for line in lines:
+        match = re.match(r"^FIGURE (\S+) (\S+)(?: (.*))?$", line)
+        if match:
+            rows.append([script, match.group(1), match.group(2), script, match.group(3) or "", status, revision])
+            figures += 1
+    rows.append([script, "verdict", 1 if status == "PASS" else 0, script, "", status, revision])
+    if status != "PASS":
+        problems.append(f"{script}: {status}")
+    print(f"signoff_table: {script}: {status}, {figures} figures from {log}")
+
+# Write the table
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+with open(args.out, "w", newline="") as handle:
+    writer = csv.writer(handle)
+    writer.writerow(["name", "figure", "value", "check", "limit", "verdict", "commit"])
+    writer.writerow(["source", "written_by", 0, "scripts/signoff_table.py", "", "", revision])
+    writer.writerow(["source", "signoff_run", 0, os.path.relpath(args.report), "", verdict, revision])
+    writer.writerows(rows)
+print(f"signoff_table: wrote {len(rows)} rows to {args.out}")
+for problem in problems:
+    print(f"signoff_table: {problem}")
