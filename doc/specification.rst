@@ -13,7 +13,7 @@ Parameters and sizes
 ============================  ==============  ==============================================
 Item                          Value           Note
 ============================  ==============  ==============================================
-``WINDOW_DEPTH``              256             192 to 256 allowed; slots stay 8 bits wide
+``WINDOW_DEPTH``              192             192 to 256 allowed; slots stay 8 bits wide
 Intake lanes                  4               52-bit physical address, 8-bit slot
 Cache line                    64 bytes        line address = address bits [51:6], 46 bits
 Filter banks                  4               by line bits [1:0]; one ``fakeram7_64x256`` each
@@ -26,7 +26,7 @@ Sequence number               24 bits         16-bit epoch and 8-bit slot
 Event counters                8               32 bits each
 ============================  ==============  ==============================================
 
-A slot outside ``0`` to ``WINDOW_DEPTH-1`` is never valid. With ``WINDOW_DEPTH`` below 256 the replay banks use words 0 to ``WINDOW_DEPTH/4-1``, and ``WINDOW_DEPTH`` must then be a multiple of 4.
+The depth is 192, the smallest allowed, because the window sets most of the size and 256 entries placed at 96,572 cells (run P4), far above the aim of about 50,000 placed cells and close to the ceiling of 100,000. A slot outside ``0`` to ``WINDOW_DEPTH-1`` is never valid. With ``WINDOW_DEPTH`` below 256 the replay banks use words 0 to ``WINDOW_DEPTH/4-1``, and ``WINDOW_DEPTH`` must then be a multiple of 4.
 
 Events and state
 ----------------
@@ -127,7 +127,7 @@ Replay
 
 Each intake writes its element's address into the replay bank of its slot (bank = slot bits [1:0], word = slot bits [7:2]). When two lanes in one cycle need one replay bank, one of them waits in its lane.
 
-The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. A slot whose element is still in an intake lane with a squash carried onto it is treated the same way, because its entry becomes squashed only when the element is checked, one edge after the squash. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. In these cases the presentation stops before the entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
+The replay engine keeps a replay position, a slot. It starts at the oldest squashed slot and moves forward. In each cycle in which its output can take a beat, it reads one word from all four banks and presents the squashed entries of that word from the position onwards, lane ``n`` carrying slot ``{word, n}``. The entries presented become replay issued one edge after the read, from the engine's read stage, which a squash or flush at the read edge has already trimmed. A squashed entry is not presented while its own intake is still waiting in an intake lane, because its address is not written yet. A slot whose element is still in an intake lane with a squash carried onto it is treated the same way, because its entry becomes squashed only when the element is checked, one edge after the squash. An entry with hold is presented only when it is the oldest unperformed slot, so that its next intake is not early. In these cases the presentation stops before the entry and the position waits there. A squash older than the position moves the position back to the squash slot. The engine is idle while no entry is squashed.
 
 Because a full set squashes only an early element, and its replay waits until it is no longer early, the oldest unperformed element can always perform. A full set therefore cannot deadlock the window, and an untracked element is never early.
 
@@ -192,7 +192,7 @@ Clock          Period       Domain
 
 In scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` high. In functional mode (``func``) ``scan_en`` is low.
 
-Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. The synchronized reset resets the logic synchronously, because ASAP7's scan flops have no asynchronous reset, and every ready and valid output is gated by it so that it falls at once when the reset is asserted. Clock gates are forced on while their domain's reset is asserted, so that every synchronous reset sees its clock.
+Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. The synchronized reset resets the logic synchronously, because ASAP7's scan flops have no asynchronous reset. Every ready and valid output of the core domain is gated by a copy of the synchronized reset that drives nothing else, so that it falls at once when the reset is asserted without waiting on the core reset's buffer tree. There are two copies, one for ``lsu_ld_ready`` and one for the squash, replay and snoop outputs, each a reset synchronizer fed by the reset before it. They release two and four edges after the core's reset, while every gated flop is still cleared. Clock gates are forced on while their domain's reset is asserted, so that every synchronous reset sees its clock.
 
 ==============  ============================  ==========================================================
 Reset           Minimum length                Clears

@@ -16,11 +16,13 @@ module element_window
   input  logic                    flush_valid_q,
   input  logic [7:0]              flush_slot_q,
   input  logic                    rob_flush_valid,
-  input  logic [7:0]              rob_flush_slot,
+  input  logic [WINDOW_DEPTH-1:0] pointer_above,
+  input  logic [WINDOW_DEPTH-1:0] flush_mask,
 
   // Squash select
   input  logic                    squash_valid_q,
   input  logic [7:0]              squash_slot_q,
+  input  logic [WINDOW_DEPTH-1:0] squash_mask,
   output logic [WINDOW_DEPTH-1:0] match_vector,
 
   // Intake lanes
@@ -33,6 +35,7 @@ module element_window
 
   // Filter banks
   input  logic [3:0]              alloc_done,
+  input  logic [3:0]              alloc_keep,
   input  logic [95:0]             alloc_seq,
   input  logic [3:0]              alloc_tracked,
   input  logic [7:0]              alloc_way,
@@ -51,9 +54,11 @@ module element_window
   input  logic [5:0]              replay_issue_word,
   output logic [WINDOW_DEPTH-1:0] entry_squashed,
   output logic [WINDOW_DEPTH-1:0] entry_hold,
+  output logic                    squashed_any,
 
   // Oldest unperformed slot
   output logic [7:0]              oldest_unperformed,
+  output logic [7:0]              oldest_found,
   output logic                    all_performed,
 
   // Errors
@@ -78,30 +83,30 @@ module element_window
   logic [1:0] way [WINDOW_DEPTH];
 
   // Retire range
-  // The decoded pointer is rotated by up to six slots instead of adding the
-  // count to the pointer, which keeps an adder off every entry path.
-  logic [WINDOW_DEPTH-1:0] pointer_hit;
-  logic [MAX_DEPTH-1:0] retire_mask;
+  // The pointer's slot is where the registered thermometer steps up, which
+  // each entry finds from its own bit and its neighbour's. The range is the
+  // pointer's slot moved by up to six slots, so only the count fans out.
+  logic [WINDOW_DEPTH-1:0] pointer_first;
+  logic [6:0] retire_reach;
+  logic [WINDOW_DEPTH-1:0] retire_mask;
 
   always_comb begin
-    for (int index = 0; index < WINDOW_DEPTH; index++) begin
-      pointer_hit[index] = pointer == slot_t'(index);
+    pointer_first[0] = pointer_above[0];
+    for (int index = 1; index < WINDOW_DEPTH; index++) begin
+      pointer_first[index] = pointer_above[index] & ~pointer_above[index - 1];
+    end
+    for (int offset = 0; offset < 7; offset++) begin
+      retire_reach[offset] = retire_valid_q & (retire_count_q > 3'(offset));
     end
     retire_mask = '0;
     for (int index = 0; index < WINDOW_DEPTH; index++) begin
       for (int offset = 0; offset < 7; offset++) begin
-        if (retire_valid_q && (retire_count_q > 3'(offset)) && pointer_hit[(index - offset + WINDOW_DEPTH) % WINDOW_DEPTH]) begin
+        if (retire_reach[offset] && pointer_first[(index - offset + WINDOW_DEPTH) % WINDOW_DEPTH]) begin
           retire_mask[index] = 1'b1;
         end
       end
     end
   end
-
-  // Flush and squash ranges
-  logic [MAX_DEPTH-1:0] flush_mask;
-  logic [MAX_DEPTH-1:0] squash_mask;
-  assign flush_mask = flush_valid_q ? slot_range_mask(flush_slot_q, pointer, WINDOW_DEPTH) : '0;
-  assign squash_mask = squash_valid_q ? slot_range_mask(squash_slot_q, pointer, WINDOW_DEPTH) : '0;
 
   // Keep the squash for one more cycle
   // Elements accepted at the squash's effect edge reach their entries one
@@ -141,8 +146,8 @@ module element_window
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_unique[lane] = accept_valid[lane];
-      for (int lower = 0; lower < lane; lower++) begin
-        if (accept_valid[lower] && (lane_slot[lower] == lane_slot[lane])) begin
+      for (int lower = 0; lower < LANES; lower++) begin
+        if ((lower < lane) && accept_valid[lower] && (lane_slot[lower] == lane_slot[lane])) begin
           lane_unique[lane] = 1'b0;
         end
       end
@@ -159,28 +164,11 @@ module element_window
     end
   end
 
-  // Next epoch of the retire pointer
-  // The window keeps its own copy of the epoch plus one, stepped exactly
-  // like the retire unit's pointer, so that the liveness check of the
-  // allocation results needs no incrementer.
-  epoch_t next_epoch;
-  logic pointer_wraps;
-
-  assign pointer_wraps = retire_valid_q & ({1'b0, pointer} + {6'b0, retire_count_q} >= 9'(WINDOW_DEPTH));
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      next_epoch <= epoch_t'(1);
-    end else if (pointer_wraps) begin
-      next_epoch <= next_epoch + 1'b1;
-    end
-  end
-
   // Qualify the allocation results
   // A result is dropped when its element has retired or is flushed at this
-  // edge. Two results for one slot at one edge keep the lower bank's.
+  // edge, which the bank has judged already. Two results for one slot at one
+  // edge keep the lower bank's.
   slot_t alloc_slot [BANKS];
-  logic [BANKS-1:0] alloc_live;
   logic [BANKS-1:0] alloc_apply;
   logic [15:0] alloc_high [BANKS];
   logic [15:0] alloc_low [BANKS];
@@ -188,15 +176,11 @@ module element_window
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       alloc_slot[bank] = seq_slot(alloc_seq[SEQ_BITS*bank +: SEQ_BITS]);
-      alloc_live[bank] = ((seq_epoch(alloc_seq[SEQ_BITS*bank +: SEQ_BITS]) == seq_epoch(retire_ptr)) & (alloc_slot[bank] >= pointer))
-                       | ((seq_epoch(alloc_seq[SEQ_BITS*bank +: SEQ_BITS]) == next_epoch) & (alloc_slot[bank] < pointer));
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      alloc_apply[bank] = alloc_done[bank]
-                        & alloc_live[bank]
-                        & ~(flush_valid_q & slot_at_or_after(alloc_slot[bank], flush_slot_q, pointer));
-      for (int lower = 0; lower < bank; lower++) begin
-        if (alloc_apply[lower] && (alloc_slot[lower] == alloc_slot[bank])) begin
+      alloc_apply[bank] = alloc_done[bank] & alloc_keep[bank];
+      for (int lower = 0; lower < BANKS; lower++) begin
+        if ((lower < bank) && alloc_apply[lower] && (alloc_slot[lower] == alloc_slot[bank])) begin
           alloc_apply[bank] = 1'b0;
         end
       end
@@ -218,23 +202,35 @@ module element_window
 
   // Snoop start ranges
   // An entry matches a channel only when it lies strictly after the
-  // channel's snapshot of the oldest unperformed slot.
+  // channel's snapshot of the oldest unperformed slot, and before the
+  // pointer, which the registered thermometer gives.
+  logic [MAX_DEPTH-1:0] above_all;
+
+  assign above_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, pointer_above};
+
+  function automatic logic [MAX_DEPTH-1:0] after_slot(slot_t start, logic enable);
+    logic [MAX_DEPTH-1:0] from_start;
+    logic [MAX_DEPTH-1:0] range;
+    from_start = slot_thermometer(start) & ~(MAX_DEPTH'(1) << start);
+    if (start >= pointer) begin
+      range = from_start | ~above_all;
+    end else begin
+      range = from_start & ~above_all;
+    end
+    return enable ? range & DEPTH_MASK : '0;
+  endfunction
+
   logic [MAX_DEPTH-1:0] after_start [SNOOP_CHANNELS];
 
-  always_comb begin
-    for (int channel = 0; channel < SNOOP_CHANNELS; channel++) begin
-      after_start[channel] = slot_range_mask(hit_start[8*channel +: 8], pointer, WINDOW_DEPTH);
-      after_start[channel][hit_start[8*channel +: 8]] = 1'b0;
-      if (!hit_valid[channel] || hit_start_all[channel]) begin
-        after_start[channel] = '0;
-      end
-    end
-  end
+  assign after_start[0] = after_slot(hit_start[7:0], hit_valid[0] & ~hit_start_all[0]);
+  assign after_start[1] = after_slot(hit_start[15:8], hit_valid[1] & ~hit_start_all[1]);
 
   // Entry updates
-  logic [LANES-1:0] lane_grant [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0] entry_change;
   logic [WINDOW_DEPTH-1:0] entry_unperformed;
+  logic [WINDOW_DEPTH-1:0] entry_open;
+  logic [WINDOW_DEPTH-1:0] entry_late;
+  logic [WINDOW_DEPTH-1:0] entry_left;
   logic [WINDOW_DEPTH-1:0] entry_retire_error;
   logic [1:0] state_next [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0] hold_next;
@@ -280,14 +276,15 @@ module element_window
     // An intake accepted at the previous squash's effect edge may find the
     // entry already squashed by it, and is still taken.
     assign free = retire_mask[entry] | flush_mask[entry];
-    assign lane_write = lane_hit & ~{LANES{free}}
-                      & ({LANES{is_idle | is_replay_issued}} | ({LANES{is_squashed}} & lane_copy_squash));
+    assign entry_open[entry] = ~retire_mask[entry] & (is_idle | is_replay_issued);
+    assign entry_late[entry] = ~retire_mask[entry] & is_squashed;
+    assign lane_write = lane_hit & ~{LANES{flush_mask[entry]}}
+                      & ({LANES{entry_open[entry]}} | ({LANES{entry_late[entry]}} & lane_copy_squash));
     assign intake = |lane_write;
     assign intake_squashed = squash_mask[entry] | |(lane_write & lane_copy_squash);
     assign squash_hit = squash_mask[entry] & ~is_idle;
     assign replay_hit = replay_issue_valid[entry % LANES] & replay_word_hit[entry / LANES] & is_squashed;
     assign alloc_any = |alloc_hit;
-    assign lane_grant[entry] = lane_write;
 
     // Select the written fields
     always_comb begin
@@ -321,7 +318,11 @@ module element_window
     assign pending_next[entry] = ~free & (intake | (~alloc_any & pending[entry]));
     assign hold_next[entry] = ~free & ~intake & (|(alloc_hit & alloc_full_squash) | hold[entry]);
     assign bankset_next[entry] = intake ? bankset_in : bankset[entry];
-    assign entry_change[entry] = free | intake | squash_hit | replay_hit | alloc_any;
+    // Enable the clock on any event that may touch the entry
+    // The enable leaves out the entry's state, which the next-state logic
+    // checks anyway, to keep the clock gate's enable short.
+    assign entry_change[entry] = free | |lane_hit | squash_mask[entry] | alloc_any
+                               | (replay_issue_valid[entry % LANES] & replay_word_hit[entry / LANES]);
 
     // Compare with the snoop hits
     always_comb begin
@@ -346,6 +347,7 @@ module element_window
     assign entry_unperformed[entry] = ~is_performed;
     assign entry_retire_error[entry] = retire_mask[entry] & ~is_performed;
     assign entry_squashed[entry] = is_squashed;
+    assign entry_left[entry] = is_squashed & ~replay_hit;
     assign entry_hold[entry] = hold[entry];
   end
 
@@ -400,29 +402,55 @@ module element_window
   end
 
   // Intake results
+  // Each lane reads the open and late bits of its own slot, so the verdict
+  // starts at the entry flops and does not wait for the entry decode. It
+  // takes the same terms as the entry write, with lane_flushed standing for
+  // the flush range.
+  logic [MAX_DEPTH-1:0] open_all;
+  logic [MAX_DEPTH-1:0] late_all;
   logic [LANES-1:0] keep_next;
-  logic [LANES-1:0] lane_error;
+
+  assign open_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, entry_open};
+  assign late_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, entry_late};
 
   always_comb begin
-    keep_next = '0;
-    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      keep_next = keep_next | lane_grant[entry];
+    for (int lane = 0; lane < LANES; lane++) begin
+      keep_next[lane] = lane_unique[lane]
+                      & ~lane_flushed[lane]
+                      & (open_all[lane_slot[lane]] | (late_all[lane_slot[lane]] & lane_copy_squash[lane]));
     end
-    lane_error = accept_valid & (accept_error | (~keep_next & ~lane_flushed));
   end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       intake_keep <= '0;
       intake_drop <= '0;
-      error_intake <= 1'b0;
       error_retire <= 1'b0;
     end else begin
       intake_keep <= keep_next;
       intake_drop <= accept_valid & ~keep_next;
-      error_intake <= |lane_error;
       error_retire <= |entry_retire_error;
     end
+  end
+
+  // Flag intake errors one cycle later
+  // The error only sets a sticky register bit, so it is formed from the
+  // registered verdicts, away from the keep path.
+  logic [LANES-1:0] lane_error_q;
+  logic [LANES-1:0] lane_flushed_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      lane_error_q <= '0;
+      error_intake <= 1'b0;
+    end else begin
+      lane_error_q <= accept_valid & accept_error;
+      error_intake <= |(lane_error_q | (intake_drop & ~lane_flushed_q));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lane_flushed_q <= lane_flushed;
   end
 
   // Unperformed slots for the search
@@ -434,8 +462,7 @@ module element_window
 
   always_comb begin
     search_vector = '0;
-    search_vector[WINDOW_DEPTH-1:0] = entry_unperformed;
-    search_vector = (search_vector | squash_mask | flush_mask) & ~retire_mask & DEPTH_MASK;
+    search_vector[WINDOW_DEPTH-1:0] = (entry_unperformed | squash_mask | flush_mask) & ~retire_mask;
   end
 
   // Search each group of 16
@@ -446,7 +473,7 @@ module element_window
   logic [3:0] upper_index [SEARCH_GROUPS];
   logic [3:0] lower_index [SEARCH_GROUPS];
 
-  assign upper_vector = search_vector & slot_thermometer(pointer);
+  assign upper_vector = search_vector & above_all;
 
   always_comb begin
     for (int group = 0; group < SEARCH_GROUPS; group++) begin
@@ -490,42 +517,47 @@ module element_window
     end
   end
 
-  // Take the flush at the pin
-  // A flush sampled at this edge must already bound the slot seen in the
-  // next cycle, so the flush slot is driven when nothing from the pointer up
-  // to it is unperformed.
-  logic [MAX_DEPTH-1:0] up_to_flush;
-  logic flush_first;
-
-  always_comb begin
-    up_to_flush = ~slot_range_mask(rob_flush_slot, pointer, WINDOW_DEPTH);
-    up_to_flush[rob_flush_slot] = 1'b1;
-    flush_first = rob_flush_valid & ~|(up_to_flush & search_vector);
-  end
-
   // Register the oldest unperformed slot
-  // When every slot is performed the pointer's slot is driven. A retire at
+  // When every slot is performed the pointer's slot is taken. A retire at
   // this edge frees the old pointer's slot, which is then the oldest.
+  logic [7:0] found_q;
+  logic found_valid_q;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      oldest_unperformed <= '0;
+      found_q <= '0;
+      found_valid_q <= 1'b0;
       all_performed <= 1'b0;
     end else begin
-      if (flush_first) begin
-        oldest_unperformed <= rob_flush_slot;
-      end else if (found) begin
-        oldest_unperformed <= found_slot;
-      end else begin
-        oldest_unperformed <= pointer;
-      end
+      found_q <= found ? found_slot : pointer;
+      found_valid_q <= found;
       all_performed <= ~found & ~retire_valid_q & ~rob_flush_valid;
     end
   end
 
-  // Epoch copy in step with the retire pointer
-  next_epoch_in_step: assert property (@(posedge clk_core) disable iff (!core_rst_n) next_epoch == epoch_t'(seq_epoch(retire_ptr) + 1'b1));
+  // Bound it by the flush sampled at the last edge
+  // That flush takes effect at the next edge, whose snoops must already see
+  // it, so the flush slot is taken when it is at or before the found slot,
+  // or when nothing was found. The bound is applied after the register
+  // because the flush pins arrive late and the search spans the window.
+  logic take_flush;
 
-  // One outcome per accepted lane
-  keep_or_drop: assert property (@(posedge clk_core) disable iff (!core_rst_n) (intake_keep & intake_drop) == '0);
+  assign take_flush = flush_valid_q & (~found_valid_q | slot_at_or_after(found_q, flush_slot_q, pointer));
+  assign oldest_unperformed = take_flush ? flush_slot_q : found_q;
+
+  // Feed the replay engine the found slot
+  // A held entry at or after the flush is removed by the flush anyway, so the
+  // replay engine needs no bound.
+  assign oldest_found = found_q;
+
+  // Report whether squashed entries are left after this cycle's replay
+  assign squashed_any = |entry_left;
+
+  // Check the lane verdicts
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      keep_or_drop: assert ((intake_keep & intake_drop) == '0);
+    end
+  end
 
 endmodule

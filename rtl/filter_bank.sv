@@ -8,8 +8,11 @@ module filter_bank
   input  logic                                       scan_en,
 
   input  seq_t                                       retire_ptr,
+  input  seq_t                                       retire_ptr_next,
   input  logic                                       flush_valid_q,
   input  slot_t                                      flush_slot_q,
+  input  logic                                       rob_flush_valid,
+  input  slot_t                                      rob_flush_slot,
   input  slot_t                                      oldest_unperformed,
   input  logic                                       all_performed,
 
@@ -25,6 +28,7 @@ module filter_bank
   output logic                                       snoop_pending,
 
   output logic                                       alloc_done,
+  output logic                                       alloc_keep,
   output seq_t                                       alloc_seq,
   output logic                                       alloc_tracked,
   output logic [1:0]                                 alloc_way,
@@ -301,9 +305,11 @@ module filter_bank
     for (int way = 0; way < WAYS; way++) begin
       hit_first[way] = way_hit[way];
       free_first[way] = way_free[way];
-      for (int lower = 0; lower < way; lower++) begin
-        hit_first[way] = hit_first[way] & ~way_hit[lower];
-        free_first[way] = free_first[way] & ~way_free[lower];
+      for (int lower = 0; lower < WAYS; lower++) begin
+        if (lower < way) begin
+          hit_first[way] = hit_first[way] & ~way_hit[lower];
+          free_first[way] = free_first[way] & ~way_free[lower];
+        end
       end
     end
   end
@@ -333,8 +339,19 @@ module filter_bank
     end
   end
 
+  // Judge the result against the apply cycle
+  // The window applies the result in the next cycle, against the retire
+  // pointer and the flush of that cycle. Both are known now, from the retire
+  // unit's next pointer and the ROB pins, so the verdict is registered with
+  // the result and the window needs no compare of its own.
+  logic keep_next;
+
+  assign keep_next = seq_live(stage_seq_q, retire_ptr_next)
+                   & ~(rob_flush_valid & slot_at_or_after(stage_slot, rob_flush_slot, seq_slot(retire_ptr_next)));
+
   // Register the allocation's result at its write edge
   logic       alloc_done_q;
+  logic       alloc_keep_q;
   seq_t       alloc_seq_q;
   logic       alloc_tracked_q;
   logic [1:0] alloc_way_q;
@@ -355,11 +372,13 @@ module filter_bank
 
   always_ff @(posedge clk_core) begin
     alloc_seq_q <= stage_seq_q;
+    alloc_keep_q <= keep_next;
     alloc_tracked_q <= any_hit | any_free;
     alloc_way_q <= {chosen[3] | chosen[2], chosen[3] | chosen[1]};
   end
 
   assign alloc_done = alloc_done_q;
+  assign alloc_keep = alloc_keep_q;
   assign alloc_seq = alloc_seq_q;
   assign alloc_tracked = alloc_tracked_q;
   assign alloc_way = alloc_way_q;
@@ -379,7 +398,11 @@ module filter_bank
   assign snoop_pending = (head_valid_q & (head_line_q == stage_line_q)) | (tail_valid_q & (tail_line_q == stage_line_q));
 
   // Check the schedule
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) push |-> queue_room);
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) !(stage_alloc_q & stage_snoop_q));
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      assert (!push || queue_room);
+      assert (!(stage_alloc_q && stage_snoop_q));
+    end
+  end
 
 endmodule

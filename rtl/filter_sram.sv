@@ -34,6 +34,10 @@ module filter_sram (
   );
 
   // Check write only with access
-  assert property (@(posedge clk) disable iff (!core_rst_n) !write || access);
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!write || access);
+    end
+  end
 
 endmodule

@@ -7,6 +7,7 @@ module intake_crossbar
   input  logic                                      core_rst_n,
 
   input  logic [LANES-1:0]                          lane_head_valid,
+  input  logic [LANES-1:0]                          lane_head_kill,
   input  logic [LANES-1:0][ADDR_BITS-1:0]           lane_head_addr,
   input  seq_t [LANES-1:0]                          lane_head_seq,
   output logic [LANES-1:0]                          lane_pop,
@@ -45,8 +46,12 @@ module intake_crossbar
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      filter_bank[lane] = lane_head_addr[lane][LINE_OFFSET+1:LINE_OFFSET];
-      replay_bank[lane] = lane_head_seq[lane][1:0];
+      logic [ADDR_BITS-1:0] head_addr;
+      seq_t head_seq;
+      head_addr = lane_head_addr[lane];
+      head_seq = lane_head_seq[lane];
+      filter_bank[lane] = head_addr[LINE_OFFSET+1:LINE_OFFSET];
+      replay_bank[lane] = head_seq[1:0];
       request[lane] = lane_head_valid[lane] & bank_room[filter_bank[lane]];
     end
   end
@@ -57,7 +62,7 @@ module intake_crossbar
   // granted. Order and conflicts come from flops, so the grant is two gates
   // behind the late head valid from the window's verdict.
   logic [1:0]                  priority_q;
-  logic [LANES-1:0][LANES-1:0] blocks;
+  logic [LANES-1:0] blocks [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -90,6 +95,8 @@ module intake_crossbar
   end
 
   // Steer granted lanes to the bank queues and replay banks
+  // A lane killed by a flush in this cycle may still be granted, and then
+  // neither pushes nor writes.
   always_comb begin
     bank_push = '0;
     bank_push_line = '0;
@@ -99,15 +106,19 @@ module intake_crossbar
     replay_write_addr = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
+        logic [ADDR_BITS-1:0] head_addr;
+        seq_t head_seq;
+        head_addr = lane_head_addr[lane];
+        head_seq = lane_head_seq[lane];
         if (lane_pop[lane] && filter_bank[lane] == 2'(bank)) begin
-          bank_push[bank] = 1'b1;
-          bank_push_line[bank] = bank_push_line[bank] | lane_head_addr[lane][ADDR_BITS-1:LINE_OFFSET+2];
-          bank_push_seq[bank] = bank_push_seq[bank] | lane_head_seq[lane];
+          bank_push[bank] = bank_push[bank] | ~lane_head_kill[lane];
+          bank_push_line[bank] = bank_push_line[bank] | head_addr[ADDR_BITS-1:LINE_OFFSET+2];
+          bank_push_seq[bank] = bank_push_seq[bank] | head_seq;
         end
         if (lane_pop[lane] && replay_bank[lane] == 2'(bank)) begin
-          replay_write[bank] = 1'b1;
-          replay_write_word[bank] = replay_write_word[bank] | lane_head_seq[lane][SLOT_BITS-1:2];
-          replay_write_addr[bank] = replay_write_addr[bank] | lane_head_addr[lane];
+          replay_write[bank] = replay_write[bank] | ~lane_head_kill[lane];
+          replay_write_word[bank] = replay_write_word[bank] | head_seq[SLOT_BITS-1:2];
+          replay_write_addr[bank] = replay_write_addr[bank] | head_addr;
         end
       end
     end
@@ -157,7 +168,11 @@ module intake_crossbar
   end
 
   // Check the routing
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) (bank_push & ~bank_room) == '0);
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) (lane_pop & ~lane_head_valid) == '0);
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      assert ((bank_push & ~bank_room) == '0);
+      assert ((lane_pop & ~lane_head_valid) == '0);
+    end
+  end
 
 endmodule

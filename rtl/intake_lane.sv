@@ -26,6 +26,7 @@ module intake_lane
   input  logic                                   intake_drop,
 
   output logic                                   head_valid,
+  output logic                                   head_kill,
   output logic [ADDR_BITS-1:0]                   head_addr,
   output seq_t                                   head_seq,
   input  logic                                   pop,
@@ -64,14 +65,16 @@ module intake_lane
   assign old_kill = flush_valid_q & slot_at_or_after(old_slot_q, flush_slot_q, seq_slot(retire_ptr));
 
   // Offer the oldest element
+  // A head that a flush kills still counts as valid, so that the flush
+  // compare stays off the crossbar's grant. The crossbar drops its push and
+  // replay write instead.
   logic head_is_old;
   logic head_due;
-  logic head_kill;
 
   assign head_is_old = old_valid_q;
   assign head_due = head_is_old ? old_due_q : new_due_q;
   assign head_kill = head_is_old ? old_kill : new_kill;
-  assign head_valid = (head_is_old | (new_valid_q & ~new_fresh_q)) & (~head_due | intake_keep) & ~head_kill;
+  assign head_valid = (head_is_old | (new_valid_q & ~new_fresh_q)) & (~head_due | intake_keep);
   assign head_addr = head_is_old ? old_addr_q : new_addr_q;
   assign head_seq = head_is_old ? {old_epoch_q, old_slot_q} : {new_epoch_q, new_slot_q};
 
@@ -142,7 +145,7 @@ module intake_lane
   end
 
   // Report the accepted element
-  assign lsu_ld_ready = ready_q & core_rst_n;
+  assign lsu_ld_ready = ready_q;
   assign accept_valid = new_fresh_q;
   assign accept_slot = new_slot_q;
   assign accept_bankset = new_addr_q[LINE_OFFSET+BANKSET_BITS-1:LINE_OFFSET];
@@ -161,8 +164,12 @@ module intake_lane
   end
 
   // Check the window's verdict
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) !(intake_keep & intake_drop));
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) (head_due & (head_is_old | new_valid_q)) |-> (intake_keep | intake_drop));
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) pop |-> head_valid);
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      assert (!(intake_keep && intake_drop));
+      assert (!(head_due && (head_is_old || new_valid_q)) || intake_keep || intake_drop);
+      assert (!pop || head_valid);
+    end
+  end
 
 endmodule

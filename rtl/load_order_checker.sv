@@ -3,7 +3,7 @@
 module load_order_checker
   import checker_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 256
+  parameter int WINDOW_DEPTH = 192
 ) (
   // Clocks and resets
   input  logic         clk_core,
@@ -58,19 +58,26 @@ module load_order_checker
 
   // Synchronized resets
   logic core_rst_n;
+  logic intake_port_rst_n;
+  logic output_port_rst_n;
   logic reg_rst_n;
   logic core_rst_reg_n;
 
   // Retire unit
   seq_t  retire_ptr;
+  seq_t  retire_ptr_next;
   logic  retire_valid_q;
   logic  [2:0] retire_count_q;
   logic  flush_valid_q;
   slot_t flush_slot_q;
+  logic [WINDOW_DEPTH-1:0] pointer_above;
+  logic [WINDOW_DEPTH-1:0] flush_mask;
 
   // Element window
   slot_t                   oldest_unperformed;
+  slot_t                   oldest_found;
   logic                    all_performed;
+  logic                    squashed_any;
   logic [LANES-1:0]        intake_keep;
   logic [LANES-1:0]        intake_drop;
   logic [WINDOW_DEPTH-1:0] match_vector;
@@ -84,6 +91,7 @@ module load_order_checker
   logic  [LANES-1:0][BANKSET_BITS-1:0] accept_bankset;
   logic  [LANES-1:0]                  accept_error;
   logic  [LANES-1:0]                  lane_head_valid;
+  logic  [LANES-1:0]                  lane_head_kill;
   logic  [LANES-1:0][ADDR_BITS-1:0]   lane_head_addr;
   seq_t  [LANES-1:0]                  lane_head_seq;
   logic  [LANES-1:0]                  lane_pop;
@@ -109,6 +117,7 @@ module load_order_checker
 
   // Allocation results
   logic [BANKS-1:0]       alloc_done;
+  logic [BANKS-1:0]       alloc_keep;
   seq_t [BANKS-1:0]       alloc_seq;
   logic [BANKS-1:0]       alloc_tracked;
   logic [BANKS-1:0][1:0]  alloc_way;
@@ -135,6 +144,7 @@ module load_order_checker
   // Squash select
   logic  squash_valid_q;
   slot_t squash_slot_q;
+  logic [WINDOW_DEPTH-1:0] squash_mask;
 
   // Replay engine
   logic [LANES-1:0] replay_issue_valid;
@@ -170,6 +180,27 @@ module load_order_checker
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .rst_out_n (core_rst_n)
+  );
+
+  // Core reset copies for the port gates
+  // The core's synchronized reset fans out to every flop, and its buffer
+  // tree costs the LSU outputs their budget. These copies drive only the
+  // ready and valid gates, one for the intake pins and one for the squash,
+  // replay and snoop pins, so that each can sit by its own pins. Each takes
+  // the reset before it in the chain, because synchronizers of one input
+  // would be merged in synthesis. They assert with the core's reset and
+  // release two and four edges later, while every gated flop is still
+  // cleared.
+  reset_sync u_intake_port_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (intake_port_rst_n)
+  );
+
+  reset_sync u_output_port_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (intake_port_rst_n),
+    .rst_out_n (output_port_rst_n)
   );
 
   reset_sync u_reg_reset_sync (
@@ -209,6 +240,7 @@ module load_order_checker
       .intake_keep    (intake_keep[lane]),
       .intake_drop    (intake_drop[lane]),
       .head_valid     (lane_head_valid[lane]),
+      .head_kill      (lane_head_kill[lane]),
       .head_addr      (lane_head_addr[lane]),
       .head_seq       (lane_head_seq[lane]),
       .pop            (lane_pop[lane]),
@@ -224,6 +256,7 @@ module load_order_checker
     .clk_core            (clk_core),
     .core_rst_n          (core_rst_n),
     .lane_head_valid     (lane_head_valid),
+    .lane_head_kill      (lane_head_kill),
     .lane_head_addr      (lane_head_addr),
     .lane_head_seq       (lane_head_seq),
     .lane_pop            (lane_pop),
@@ -258,8 +291,11 @@ module load_order_checker
       .core_rst_n         (core_rst_n),
       .scan_en            (scan_en),
       .retire_ptr         (retire_ptr),
+      .retire_ptr_next    (retire_ptr_next),
       .flush_valid_q      (flush_valid_q),
       .flush_slot_q       (flush_slot_q),
+      .rob_flush_valid    (rob_flush_valid),
+      .rob_flush_slot     (rob_flush_slot),
       .oldest_unperformed (oldest_unperformed),
       .all_performed      (all_performed),
       .queue_room         (bank_room[bank]),
@@ -272,6 +308,7 @@ module load_order_checker
       .snoop_ways         (bank_snoop_ways[bank]),
       .snoop_pending      (bank_snoop_pending[bank]),
       .alloc_done         (alloc_done[bank]),
+      .alloc_keep         (alloc_keep[bank]),
       .alloc_seq          (alloc_seq[bank]),
       .alloc_tracked      (alloc_tracked[bank]),
       .alloc_way          (alloc_way[bank]),
@@ -327,9 +364,11 @@ module load_order_checker
     .flush_valid_q       (flush_valid_q),
     .flush_slot_q        (flush_slot_q),
     .rob_flush_valid     (rob_flush_valid),
-    .rob_flush_slot      (rob_flush_slot),
+    .pointer_above       (pointer_above),
+    .flush_mask          (flush_mask),
     .squash_valid_q      (squash_valid_q),
     .squash_slot_q       (squash_slot_q),
+    .squash_mask         (squash_mask),
     .match_vector        (match_vector),
     .accept_valid        (accept_valid),
     .accept_slot         (accept_slot),
@@ -338,6 +377,7 @@ module load_order_checker
     .intake_keep         (intake_keep),
     .intake_drop         (intake_drop),
     .alloc_done          (alloc_done),
+    .alloc_keep          (alloc_keep),
     .alloc_seq           (alloc_seq),
     .alloc_tracked       (alloc_tracked),
     .alloc_way           (alloc_way),
@@ -352,7 +392,9 @@ module load_order_checker
     .replay_issue_word   (replay_issue_word),
     .entry_squashed      (entry_squashed),
     .entry_hold          (entry_hold),
+    .squashed_any        (squashed_any),
     .oldest_unperformed  (oldest_unperformed),
+    .oldest_found        (oldest_found),
     .all_performed       (all_performed),
     .error_intake        (error_intake),
     .error_retire        (error_retire)
@@ -372,6 +414,7 @@ module load_order_checker
     .flush_slot_q        (flush_slot_q),
     .squash_valid_q      (squash_valid_q),
     .squash_slot_q       (squash_slot_q),
+    .squash_mask         (squash_mask),
     .event_squash        (event_squash)
   );
 
@@ -389,7 +432,8 @@ module load_order_checker
     .lane_waiting_slot  (lane_waiting_slot),
     .entry_squashed     (entry_squashed),
     .entry_hold         (entry_hold),
-    .oldest_unperformed (oldest_unperformed),
+    .squashed_any       (squashed_any),
+    .oldest_found       (oldest_found),
     .all_performed      (all_performed),
     .replay_issue_valid (replay_issue_valid),
     .replay_issue_word  (replay_issue_word),
@@ -418,10 +462,13 @@ module load_order_checker
     .rob_flush_valid     (rob_flush_valid),
     .rob_flush_slot      (rob_flush_slot),
     .retire_ptr          (retire_ptr),
+    .retire_ptr_next     (retire_ptr_next),
     .retire_valid_q      (retire_valid_q),
     .retire_count_q      (retire_count_q),
     .flush_valid_q       (flush_valid_q),
     .flush_slot_q        (flush_slot_q),
+    .pointer_above       (pointer_above),
+    .flush_mask          (flush_mask),
     .event_retire        (event_retire),
     .event_flush         (event_flush)
   );
@@ -478,12 +525,12 @@ module load_order_checker
   // Gate ready and valid outputs by the synchronized resets
   // The synchronized reset asserts at once, so no transfer is taken at the
   // edge after a reset is asserted.
-  assign lsu_ld_ready = lane_ready & {LANES{core_rst_n}};
-  assign snoop_l2_ready = snoop_l2_ready_q & core_rst_n;
-  assign snoop_l1_ready = snoop_l1_ready_q & core_rst_n;
-  assign lsu_squash_valid = squash_valid_q & core_rst_n;
+  assign lsu_ld_ready = lane_ready & {LANES{intake_port_rst_n}};
+  assign snoop_l2_ready = snoop_l2_ready_q & output_port_rst_n;
+  assign snoop_l1_ready = snoop_l1_ready_q & output_port_rst_n;
+  assign lsu_squash_valid = squash_valid_q & output_port_rst_n;
   assign lsu_squash_slot = squash_slot_q;
-  assign lsu_replay_valid = replay_valid & {LANES{core_rst_n}};
+  assign lsu_replay_valid = replay_valid & {LANES{output_port_rst_n}};
   assign reg_ack = port_ack & reg_rst_n;
 
   // Tie off the scan outputs until the chains are stitched

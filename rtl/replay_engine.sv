@@ -19,7 +19,8 @@ module replay_engine
   // Element window
   input  logic [WINDOW_DEPTH-1:0] entry_squashed,
   input  logic [WINDOW_DEPTH-1:0] entry_hold,
-  input  logic [7:0]              oldest_unperformed,
+  input  logic                    squashed_any,
+  input  logic [7:0]              oldest_found,
   input  logic                    all_performed,
   output logic [3:0]              replay_issue_valid,
   output logic [5:0]              replay_issue_word,
@@ -61,7 +62,10 @@ module replay_engine
     hold_all[WINDOW_DEPTH-1:0] = entry_hold;
   end
 
-  assign active = |entry_squashed;
+  // Squashed entries that this cycle's replay leaves
+  // The read stage marks its lanes replay issued one edge after they are
+  // presented, so the window leaves them out of this term.
+  assign active = squashed_any;
 
   // Lanes removed by a squash or flush at this edge
   function automatic logic [LANES-1:0] lanes_removed(word_t word);
@@ -79,15 +83,15 @@ module replay_engine
   // Output stage and skid entry state
   logic [LANES-1:0] out_valid;
   word_t out_word;
-  logic [ADDR_BITS-1:0] out_addr [LANES];
+  logic [LANES-1:0][ADDR_BITS-1:0] out_addr;
   logic [LANES-1:0] skid_valid;
   word_t skid_word;
-  logic [ADDR_BITS-1:0] skid_addr [LANES];
+  logic [LANES-1:0][ADDR_BITS-1:0] skid_addr;
 
   // Read stage state
   logic [LANES-1:0] read_valid;
   word_t read_word;
-  logic [ADDR_BITS-1:0] read_data [LANES];
+  logic [LANES-1:0][ADDR_BITS-1:0] read_data;
 
   // Room for one more beat
   // The read data lives for one cycle only, so a word is read only when the
@@ -123,7 +127,7 @@ module replay_engine
       for (int index = 0; index < WAITING; index++) begin
         waiting = waiting | (lane_waiting_valid[index] & (lane_waiting_slot[8*index +: 8] == lane_slot));
       end
-      held = hold_all[lane_slot] & ~(~all_performed & (oldest_unperformed == lane_slot));
+      held = hold_all[lane_slot] & ~(~all_performed & (oldest_found == lane_slot));
       lane_squashed[lane] = squashed_all[lane_slot] & (2'(lane) >= position_lane);
       lane_blocked[lane] = (2'(lane) >= position_lane) & (waiting | (squashed_all[lane_slot] & held));
     end
@@ -140,51 +144,71 @@ module replay_engine
   // Present the offered lanes
   logic present;
   assign present = |lane_offered & can_take;
-  assign replay_issue_valid = present ? lane_offered : '0;
-  assign replay_issue_word = position_word;
 
   // Move the replay position
   // A squash older than the slot that the position would move to, or any
   // squash while the engine is idle, restarts it at the squash slot. The
   // position is compared after this cycle's advance, because lanes of the
-  // word presented at the squash's effect edge are removed again. A squash at or after a flush of
-  // the same edge is void. The position never stays behind the retire
-  // pointer. Every choice but the advance comes straight from flops, so the
-  // scan of the word only drives the last mux.
+  // word presented at the squash's effect edge are removed again. A squash
+  // at or after a flush of the same edge is void. The position never stays
+  // behind the retire pointer. Every choice but the advance comes straight
+  // from flops, so the scan of the word only drives the last mux.
   word_t next_word;
-  slot_t advance_slot;
   slot_t retire_end;
   slot_t squash_target;
-  logic squash_moves;
+  logic squash_live;
   logic flush_moves;
   logic retire_moves;
   logic advance;
   slot_t position_next;
-  slot_t plain_next;
 
   assign next_word = (position_word == word_t'(WORDS - 1)) ? '0 : position_word + 1'b1;
-  assign advance_slot = stop ? {position_word, stop_lane} : {next_word, 2'b00};
   assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
   assign squash_target = slot_before(squash_slot_q, retire_end, pointer) ? retire_end : squash_slot_q;
-  assign plain_next = advance ? advance_slot : position;
-  assign squash_moves = squash_valid_q
-                      & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer))
-                      & (slot_before(squash_slot_q, plain_next, pointer) | ~active);
+
+  assign squash_live = squash_valid_q & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer));
   assign flush_moves = flush_valid_q & slot_at_or_after(position, flush_slot_q, pointer);
   assign retire_moves = slot_before(position, retire_end, pointer);
   assign advance = active & (~|lane_offered | can_take);
 
+  // Settle every outcome but the scan's from flops
+  // The scan of the word settles late, so the next position is worked out
+  // for each slot that the scan can move to, and the scan only selects one.
+  slot_t hold_next;
+  slot_t word_next;
+  slot_t stop_next [LANES];
+
+  function automatic slot_t settle(slot_t plain, logic squash_first, logic squash_ok, logic idle,
+                                   slot_t squash_slot, logic to_flush, slot_t flush_slot,
+                                   logic to_retire, slot_t retire_slot);
+    if (squash_ok && (squash_first || idle)) begin
+      return squash_slot;
+    end else if (to_flush) begin
+      return flush_slot;
+    end else if (to_retire) begin
+      return retire_slot;
+    end
+    return plain;
+  endfunction
+
   always_comb begin
-    if (squash_moves) begin
-      position_next = squash_target;
-    end else if (flush_moves) begin
-      position_next = flush_slot_q;
-    end else if (retire_moves) begin
-      position_next = retire_end;
-    end else if (advance) begin
-      position_next = advance_slot;
+    hold_next = settle(position, slot_before(squash_slot_q, position, pointer), squash_live, ~active,
+                       squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
+    word_next = settle({next_word, 2'b00}, slot_before(squash_slot_q, {next_word, 2'b00}, pointer), squash_live, ~active,
+                       squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stop_next[lane] = settle({position_word, 2'(lane)}, slot_before(squash_slot_q, {position_word, 2'(lane)}, pointer), squash_live, ~active,
+                               squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
+    end
+  end
+
+  always_comb begin
+    if (!advance) begin
+      position_next = hold_next;
+    end else if (stop) begin
+      position_next = stop_next[stop_lane];
     end else begin
-      position_next = position;
+      position_next = word_next;
     end
   end
 
@@ -212,6 +236,13 @@ module replay_engine
       read_word <= position_word;
     end
   end
+
+  // Mark the read lanes replay issued
+  // The window applies them one edge after the read, from these flops, so
+  // that the scan never drives the window's entries. A squash or flush at
+  // the read edge has already removed its lanes here.
+  assign replay_issue_valid = read_valid;
+  assign replay_issue_word = read_word;
 
   // Replay address banks
   for (genvar bank = 0; bank < LANES; bank++) begin : gen_replay_bank
@@ -242,11 +273,11 @@ module replay_engine
   logic output_free;
   logic [LANES-1:0] front_valid;
   word_t front_word;
-  logic [ADDR_BITS-1:0] front_addr [LANES];
+  logic [LANES-1:0][ADDR_BITS-1:0] front_addr;
   logic [LANES-1:0] refill_valid;
   logic [LANES-1:0] stall_valid;
   word_t stall_word;
-  logic [ADDR_BITS-1:0] stall_addr [LANES];
+  logic [LANES-1:0][ADDR_BITS-1:0] stall_addr;
 
   assign output_free = ~|out_valid | lsu_replay_ready;
 
@@ -306,7 +337,7 @@ module replay_engine
   end
 
   // Replay port
-  assign lsu_replay_valid = out_valid & {LANES{core_rst_n}};
+  assign lsu_replay_valid = out_valid;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

@@ -43,8 +43,8 @@ module snoop_port
 
   assign pin_valid = {snoop_l1_valid, snoop_l2_valid};
   assign pin_line = {snoop_l1_line, snoop_l2_line};
-  assign snoop_l2_ready = ready_q[0] & core_rst_n;
-  assign snoop_l1_ready = ready_q[1] & core_rst_n;
+  assign snoop_l2_ready = ready_q[0];
+  assign snoop_l1_ready = ready_q[1];
 
   // Buffer at the pins, with the oldest unperformed slot of the accepting edge
   logic [SNOOP_CHANNELS-1:0]                wait_valid_q;
@@ -56,11 +56,11 @@ module snoop_port
   logic [SNOOP_CHANNELS-1:0]                wait_valid_next;
 
   always_comb begin
+    granted = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted = granted | bank_snoop_grant[bank];
+    end
     for (int channel = 0; channel < SNOOP_CHANNELS; channel++) begin
-      granted[channel] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        granted[channel] = granted[channel] | bank_snoop_grant[bank][channel];
-      end
       wait_valid_next[channel] = ready_q[channel] ? pin_valid[channel] : (wait_valid_q[channel] & ~granted[channel]);
     end
   end
@@ -94,12 +94,18 @@ module snoop_port
   // Ask the bank of the line for a read
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      logic [SNOOP_CHANNELS-1:0] request;
       for (int channel = 0; channel < SNOOP_CHANNELS; channel++) begin
-        bank_snoop_request[bank][channel] = wait_valid_q[channel] & (wait_line_q[channel][1:0] == 2'(bank));
+        logic [LINE_BITS-1:0] line;
+        line = wait_line_q[channel];
+        request[channel] = wait_valid_q[channel] & (line[1:0] == 2'(bank));
       end
+      bank_snoop_request[bank] = request;
     end
     for (int channel = 0; channel < SNOOP_CHANNELS; channel++) begin
-      bank_snoop_line[channel] = wait_line_q[channel][LINE_BITS-1:2];
+      logic [LINE_BITS-1:0] line;
+      line = wait_line_q[channel];
+      bank_snoop_line[channel] = line[LINE_BITS-1:2];
     end
   end
 
@@ -130,17 +136,23 @@ module snoop_port
   assign compare_line = compare_line_q;
 
   // Combine the bank's ways with the lines still in flight
-  logic [SNOOP_CHANNELS-1:0][WAYS-1:0] ways;
-  logic [SNOOP_CHANNELS-1:0]           pending;
+  logic [SNOOP_CHANNELS-1:0][WAYS-1:0]         ways;
+  logic [SNOOP_CHANNELS-1:0]                   pending;
+  logic [SNOOP_CHANNELS-1:0][BANKSET_BITS-1:0] compare_bankset;
 
   always_comb begin
     for (int channel = 0; channel < SNOOP_CHANNELS; channel++) begin
+      logic [LINE_BITS-1:0] line;
       logic [1:0] bank;
-      bank = compare_line_q[channel][1:0];
+      line = compare_line_q[channel];
+      bank = line[1:0];
+      compare_bankset[channel] = line[BANKSET_BITS-1:0];
       ways[channel] = bank_snoop_ways[bank];
       pending[channel] = bank_snoop_pending[bank];
       for (int lane = 0; lane < LANES; lane++) begin
-        pending[channel] = pending[channel] | lane_snoop_match[lane][channel];
+        logic [SNOOP_CHANNELS-1:0] lane_match;
+        lane_match = lane_snoop_match[lane];
+        pending[channel] = pending[channel] | lane_match[channel];
       end
     end
   end
@@ -164,7 +176,7 @@ module snoop_port
   always_ff @(posedge clk_core) begin
     for (int channel = 0; channel < SNOOP_CHANNELS; channel++) begin
       if (compare_valid_q[channel]) begin
-        hit_bankset_q[channel] <= compare_line_q[channel][BANKSET_BITS-1:0];
+        hit_bankset_q[channel] <= compare_bankset[channel];
         hit_ways_q[channel] <= ways[channel];
         hit_pending_q[channel] <= pending[channel];
         hit_start_q[channel] <= compare_start_q[channel];
@@ -181,6 +193,10 @@ module snoop_port
   assign hit_start_all = hit_start_all_q;
 
   // Check that only the requested bank grants
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) (bank_snoop_grant & ~bank_snoop_request) == '0);
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      assert ((bank_snoop_grant & ~bank_snoop_request) == '0);
+    end
+  end
 
 endmodule

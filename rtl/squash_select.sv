@@ -17,6 +17,7 @@ module squash_select
 
   output logic                    squash_valid_q,
   output logic [7:0]              squash_slot_q,
+  output logic [WINDOW_DEPTH-1:0] squash_mask,
   output logic                    event_squash
 );
 
@@ -48,7 +49,7 @@ module squash_select
   logic [MAX_DEPTH-1:0] upper_candidates;
   logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0] group_upper;
-  logic [3:0] group_index [GROUPS];
+  logic [GROUPS-1:0][3:0] group_index;
 
   always_comb begin
     candidates = match_q;
@@ -77,7 +78,7 @@ module squash_select
 
   logic [GROUPS-1:0] group_any_q;
   logic [GROUPS-1:0] group_upper_q;
-  logic [3:0] group_index_q [GROUPS];
+  logic [GROUPS-1:0][3:0] group_index_q;
   slot_t group_pointer;
 
   always_ff @(posedge clk_core) begin
@@ -158,16 +159,33 @@ module squash_select
   assign slot_retired = slot_before(slot_q, retire_end, slot_pointer);
   assign slot_flushed = flush_valid_q & slot_at_or_after(slot_q, flush_slot_q, slot_pointer);
 
+  logic squash_valid_next;
+  slot_t squash_slot_next;
+  logic [MAX_DEPTH-1:0] squash_range;
+
+  assign squash_valid_next = slot_valid_q & ~slot_flushed;
+  assign squash_slot_next = slot_retired ? retire_end : slot_q;
+
+  // Decode the squashed range for the window
+  // The range runs from the squash slot to the retire pointer of the effect
+  // cycle, which is retire_end, and is registered with the command so that
+  // every entry reads its own bit.
+  always_comb begin
+    squash_range = squash_valid_next ? slot_range_mask(squash_slot_next, retire_end, WINDOW_DEPTH) : '0;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       squash_valid_q <= 1'b0;
+      squash_mask <= '0;
     end else begin
-      squash_valid_q <= slot_valid_q & ~slot_flushed;
+      squash_valid_q <= squash_valid_next;
+      squash_mask <= squash_range[WINDOW_DEPTH-1:0];
     end
   end
 
   always_ff @(posedge clk_core) begin
-    squash_slot_q <= slot_retired ? retire_end : slot_q;
+    squash_slot_q <= squash_slot_next;
   end
 
   assign event_squash = squash_valid_q;
