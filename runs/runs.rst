@@ -78,3 +78,51 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 9,680
      - 45.5%
      - `first-placement.rst`
+   * - P5
+     - detailed placement
+     - -171
+     - -39.0
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 76,838
+     - 7,920
+     - 40.8%
+     - `placement-192.rst`
+   * - P6
+     - detailed placement
+     - -160
+     - -10.2
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 74,968
+     - 7,747
+     - 40.3%
+     - `placement-192.rst`
+   * - P7
+     - detailed placement
+     - -146
+     - -9.9
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 75,109
+     - 7,754
+     - 40.4%
+     - `placement-192.rst`
+   * - P8
+     - detailed placement
+     - -64
+     - -0.86
+     - not run
+     - not run
+     - not run
+     - 157.5 x 236.5
+     - 76,353
+     - 7,780
+     - 40.4%
+     - `placement-192.rst`
