@@ -121,6 +121,7 @@ ci-flow: place-report flow-checks check-floorplan check-floorplan-cases
 # Protocol models, sign-off and continuous integration
 include model/model.mk
 include make/ci.mk
+include make/views.mk
 
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants
 CI_STEPS = model-selftest signoff-function ci-flow signoff-early

@@ -51,7 +51,11 @@ foreach macro_name {fakeram7_64x256 fakeregfile_64x64} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because the view
+# writer counts the clock port's driving cell into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Hold scan_en at 0 in func, where every flop takes its functional input and each clock gate
