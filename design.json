@@ -61,7 +61,9 @@
       "+test=resets",
       "+test=errors",
       "+test=review",
-      "+test=fullset"
+      "+test=fullset",
+      "+test=window",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

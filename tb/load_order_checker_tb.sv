@@ -169,6 +169,16 @@ module load_order_checker_tb;
     return rng_reg[31:0] ^ rng_reg[63:32];
   endfunction
 
+  // Don't-care fields draw from their own stream, so that the traffic of a run keeps its sequence
+  longint unsigned rng_spare;
+
+  function automatic int unsigned next_spare();
+    rng_spare ^= rng_spare << 13;
+    rng_spare ^= rng_spare >> 7;
+    rng_spare ^= rng_spare << 17;
+    return rng_spare[31:0] ^ rng_spare[63:32];
+  endfunction
+
   function automatic int rnd(int n);
     if (n <= 1)
       return 0;
@@ -1023,10 +1033,11 @@ module load_order_checker_tb;
     end
     rob_flush_slot_now = rob_flush_now ? slot_of(flush_pick_abs) : 0;
 
+    // drive the count and slot at random while their valid is low
     rob_retire_valid = rob_retire_now;
-    rob_retire_count = 3'(rob_count_now);
+    rob_retire_count = rob_retire_now ? 3'(rob_count_now) : 3'(next_spare());
     rob_flush_valid = rob_flush_now;
-    rob_flush_slot = 8'(rob_flush_slot_now);
+    rob_flush_slot = rob_flush_now ? 8'(rob_flush_slot_now) : 8'(next_spare());
   endfunction
 
   // ---------------------------------------------------------------
@@ -2546,6 +2557,8 @@ module load_order_checker_tb;
 
   task automatic run_resets();
     logic [31:0] q;
+    int plain_latency;
+    longint release_edge;
     say("resets: random traffic, then each reset at its minimum length");
     random_knobs(3);
     build_mailboxes(6, 3, 6, 4);
@@ -2564,14 +2577,20 @@ module load_order_checker_tb;
     for (int i = 0; i < 2; i++) begin
       wait_cycles(rnd(300));
       say("resets: rst_reg_n alone for 4 cycles, a read offered during the reset");
+
+      // measure the acknowledge of an ordinary read first
+      check_reg(A_PARAMETERS, 32'(depth), "before a port reset");
+      plain_latency = xfer_waited;
+
       reg_probe = 1;
       reg_reset_assert();
       @(negedge clk_reg);
       reg_addr = A_PARAMETERS;
       reg_write = 1'b0;
       reg_req = 1'b1;
-      repeat (2) @(posedge clk_reg);
+      repeat (3) @(posedge clk_reg);
       reg_reset_release();
+      release_edge = reg_edges;
       reg_probe = 0;
       begin
         int waited = 0;
@@ -2583,6 +2602,15 @@ module load_order_checker_tb;
           fail("resets: the request offered through a port reset was never acknowledged");
         else if (reg_rdata != 32'(depth))
           fail($sformatf("resets: PARAMETERS reads %h after a port reset", reg_rdata));
+
+        // the port's own reset ends 2 edges after the release, so the held request
+        // can be acknowledged no sooner than one raised at that point
+        if (reg_ack && reg_edges < release_edge + 2 + plain_latency)
+          fail($sformatf("resets: a request held over a port reset was acknowledged %0d clk_reg edges after the release, an ordinary read takes %0d",
+                         reg_edges - release_edge, plain_latency));
+        else if (reg_ack)
+          say($sformatf("resets: held request acknowledged %0d clk_reg edges after the release, an ordinary read takes %0d",
+                        reg_edges - release_edge, plain_latency));
         reg_req = 1'b0;
         waited = 0;
         while (reg_ack && waited < REG_HANG) begin
@@ -3640,6 +3668,410 @@ module load_order_checker_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Run: the oldest unperformed slot walked over the whole window
+
+  // A line whose bank and set are the slot's own, so that no two live slots share a set
+  function automatic int slot_line(int slot);
+    return fresh_line(slot % 4, (slot / 4) % 64);
+  endfunction
+
+  // A line for a slot of a walk, which allocates in slot order. Four slots share a set, so
+  // slot s takes way s % 4 in the first walk and way 3 - s % 4 in the second, and every way
+  // bit of an entry is seen at both values. The second walk starts at the last slot, which
+  // gets a set of its own.
+  function automatic int walk_line(int slot, bit second);
+    int group;
+    if (!second)
+      group = slot / 4;
+    else if (slot == depth - 1)
+      group = 200;
+    else
+      group = (slot + 3 * (slot % 4)) / 4 + 1;
+    return fresh_line(group % 4, (group / 4) % 64);
+  endfunction
+
+  // Wait for the first squash registered from an edge on, for at most `timeout` cycles
+  task automatic wait_squash(input longint from_edge, input int timeout);
+    int guard = 0;
+    while (squashes_since(from_edge) == 0 && guard < timeout) begin
+      wait_cycles(1);
+      guard++;
+    end
+  endtask
+
+  // Retire filler elements until the retire pointer stands at the given slot
+  task automatic move_window_to(input int slot, input string what);
+    int count = (slot - slot_of(retired_seq) + depth) % depth;
+    for (int i = 0; i < count; i++)
+      issue(add_elem(slot_line(slot_of(prog_end)), rnd(64)), -1, 0);
+    drain(what, 1000);
+    if (slot_of(retired_seq) != slot)
+      fail($sformatf("bench: %s: the retire pointer stands at slot %0d, not %0d", what, slot_of(retired_seq), slot));
+  endtask
+
+  // Each step leaves one slot unperformed (the hole) and performs the slot after it, which a
+  // snoop must then squash. The squashed slot's replay is held back, so it is the next hole.
+  // With probes on, each step first hands the performed slot over again on every lane and
+  // snoops another line of its set, and neither may squash it.
+  task automatic walk_pass(input bit probes, input string what);
+    longint hole;
+    longint next;
+    longint start_edge;
+    int missed = 0;
+
+    rob_hold_at = retired_seq;
+    say($sformatf("%s: retire pointer at slot %0d, %0d steps", what, slot_of(retired_seq), depth - 1));
+    hole = add_elem(walk_line(slot_of(prog_end), !probes), 0);
+    for (int step = 0; step < depth - 1; step++) begin
+      int line;
+      int s;
+      next = add_elem(walk_line(slot_of(prog_end), !probes), rnd(64));
+      s = slot_of(next);
+      line = lsu_line[s];
+      issue(next, -1, 0);
+      wait_performed(next, 40, what);
+      lsu_want_lane[s] = -2;
+      start_edge = edges + 1;
+
+      if (probes) begin
+        // snoop a line that shares the set, then offer the slot again on each lane
+        snoop_push(1, fresh_line(int'(line_adr[line][1:0]), int'(line_adr[line][7:2])), edges + 1, 0);
+        for (int l = 0; l < LANES; l++) begin
+          int guard = 0;
+          while (lane_busy[l] && guard < 20) begin
+            wait_cycles(1);
+            guard++;
+          end
+          offer_bogus(l, s, {38'({next_core(), next_core()}), 8'(s ^ 8'h5a), 6'(rnd(64))});
+          wait_bogus_taken(l, what);
+        end
+        begin
+          int guard = 0;
+          while ((snoop_q[1].size() > 0 || edges < snoop_last_accept[1] + SQUASH_BOUND + 2) && guard < 60) begin
+            wait_cycles(1);
+            guard++;
+          end
+        end
+        if (squashes_since(start_edge) != 0)
+          fail($sformatf("%s: slot %0d squashed by a snoop of another line of its set or by intakes of it that are errors", what, s));
+        start_edge = edges + 1;
+      end else begin
+        wait_cycles(3);
+      end
+
+      snoop_push(0, line, edges + 1, 0);
+      wait_squash(start_edge, SQUASH_BOUND + 8);
+      if (squashes_since(start_edge) == 0) begin
+        missed++;
+        fail($sformatf("%s: the snoop of slot %0d, performed behind unperformed slot %0d, squashed nothing", what, s, slot_of(hole)));
+      end else if (first_squash_pos(start_edge) != next) begin
+        missed++;
+        fail($sformatf("%s: the snoop of slot %0d, performed behind unperformed slot %0d, squashed slot %0d",
+                       what, s, slot_of(hole), slot_of(first_squash_pos(start_edge))));
+      end
+
+      // perform the hole, first issue or held replay
+      if (step == 0)
+        issue(hole, -1, 0);
+      else
+        lsu_want_lane[slot_of(hole)] = -1;
+      hole = next;
+      if (step % 64 == 63)
+        say($sformatf("%s: %0d steps, hole now at slot %0d", what, step + 1, slot_of(hole)));
+    end
+    lsu_want_lane[slot_of(hole)] = -1;
+    wait_performed(hole, 60, what);
+    wait_cycles(4);
+
+    // with every slot performed, no element is early
+    begin
+      longint pos = retired_seq + depth / 2;
+      int found = 0;
+      for (longint k = retired_seq; k < retired_seq + depth; k++)
+        if (performed(k))
+          found++;
+      if (found != depth)
+        fail($sformatf("bench: %s: %0d of %0d slots performed at the end of the pass", what, found, depth));
+      start_edge = edges + 1;
+      snoop_push(0, lsu_line[slot_of(pos)], edges + 1, 0);
+      snoop_push(1, lsu_line[slot_of(retired_seq + depth - 1)], edges + 1, 0);
+      wait_cycles(SQUASH_BOUND + 12);
+      if (squashes_since(start_edge) != 0)
+        fail($sformatf("%s: a snoop squashed slot %0d while every slot was performed", what, slot_of(first_squash_pos(start_edge))));
+    end
+    say($sformatf("%s: done, %0d steps without their squash", what, missed));
+    rob_hold_at = NEVER;
+    drain(what, 1500);
+  endtask
+
+  task automatic run_window();
+    knobs_default();
+    say("window: the oldest unperformed slot walked over every slot, pointer at the start of the window");
+    begin_case("walk with the retire pointer at slot 0");
+    move_window_to(0, "window");
+    walk_pass(1, "window walk 1");
+    check_error(32'h1, "window walk 1, intakes of performed slots");
+    clear_error(32'h1, "window walk 1");
+
+    say("window: the walk again with the pointer at the last slot, so the hole sits below it");
+    begin_case("walk with the retire pointer at the last slot");
+    move_window_to(depth - 1, "window");
+    walk_pass(0, "window walk 2");
+    check_all_registers("window");
+    check_error(32'd0, "window");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run: corner cases of flush, allocation results, reset and counting
+
+  // Elements wait in two lanes behind a busy bank while a flush discards them, one of them
+  // behind an older element that stays. The slots are then handed over again with lines of
+  // other banks on a free lane. A killed element must neither write its replay word nor update
+  // the entry, so the new elements keep their addresses and their ways.
+  task automatic case_flush_in_lanes(input int first_lane, input bit wrapped);
+    int flood_lane = first_lane;
+    int behind_lane = (first_lane + 1) % 4;
+    int pair_lane = (first_lane + 2) % 4;
+    int fresh_lane = (first_lane + 3) % 4;
+    longint hold;
+    longint flood [$];
+    longint older;
+    longint stale [$];
+    longint fresh [$];
+    int fresh_lines [$];
+    longint start_edge;
+
+    if (wrapped)
+      begin_case($sformatf("flush of elements waiting in lanes %0d and %0d, flush slot below the retire pointer", behind_lane, pair_lane));
+    else
+      begin_case($sformatf("flush of elements waiting in lanes %0d and %0d", behind_lane, pair_lane));
+    settle(8, 200, "flush in lanes");
+    if (wrapped)
+      move_window_to(depth - 6, "flush in lanes");
+
+    // the first three flood lines share sets with the flushed ones, which would take way 1
+    hold = add_hold(1);
+    for (int i = 0; i < 10; i++)
+      flood.push_back(add_elem(fresh_line(0, rnd(64)), rnd(64)));
+    older = add_elem(fresh_line(0, rnd(64)), rnd(64));
+    for (int i = 0; i < 3; i++)
+      stale.push_back(add_elem(fresh_line(0, int'(line_adr[lsu_line[slot_of(flood[i])]][7:2])), rnd(64)));
+
+    // fill the bank's queue, then put one element behind the older one and two in another lane
+    foreach (flood[i])
+      issue(flood[i], flood_lane, 0);
+    wait_cycles(3);
+    issue(older, behind_lane, 0);
+    issue(stale[0], pair_lane, 0);
+    wait_performed(older, 40, "flush in lanes");
+    issue(stale[1], behind_lane, 0);
+    issue(stale[2], pair_lane, 0);
+    foreach (stale[i])
+      wait_performed(stale[i], 40, "flush in lanes");
+
+    force_flush_slot = slot_of(stale[0]);
+    force_flush = 1;
+    wait_cycles(1);
+    say($sformatf("flush in lanes: ready of lanes %0d and %0d in the effect cycle: %0d %0d",
+                  behind_lane, pair_lane, lsu_ld_ready[behind_lane], lsu_ld_ready[pair_lane]));
+    wait_cycles(1);
+    if (prog_end != stale[0])
+      fail("bench: the flush did not cut the program");
+
+    // hand the slots over again, lines of other banks in sets of their own, on the free lane
+    for (int i = 0; i < 3; i++) begin
+      fresh_lines.push_back(fresh_line(2 + i % 2, rnd(64)));
+      fresh.push_back(add_elem(fresh_lines[i], rnd(64)));
+      issue(fresh[i], fresh_lane, 0);
+    end
+    foreach (fresh[i])
+      wait_performed(fresh[i], 60, "flush in lanes");
+    settle(30, 400, "flush in lanes");
+
+    // every new element is early, so each snoop must squash, and the replays carry the new addresses
+    start_edge = edges + 1;
+    foreach (fresh_lines[i])
+      snoop_push(i % 2, fresh_lines[i], edges + 1, 0);
+    wait_squash(start_edge, 3 * SQUASH_BOUND);
+    if (first_squash_pos(start_edge) != fresh[0])
+      fail("flush in lanes: the snoops of the new elements did not squash the oldest of them");
+    settle(20, 400, "flush in lanes");
+    issue(hold, -1, 0);
+    drain("flush in lanes", 800);
+    check_error(32'd0, "flush in lanes");
+  endtask
+
+  // A slot allocated in one bank is flushed, and its next element allocates in a lower bank.
+  // The higher bank's last result names the same slot and must not be applied again.
+  task automatic case_two_bank_results(input int low_bank, input int high_bank);
+    longint hold;
+    longint older;
+    longint x;
+    longint again;
+    int set = rnd(64);
+    int line;
+    longint start_edge;
+
+    begin_case($sformatf("slot allocated in bank %0d, flushed and allocated again in bank %0d", high_bank, low_bank));
+    settle(8, 200, "two banks");
+    hold = add_elem(fresh_line(3 - low_bank, rnd(64)), 0);
+    older = add_elem(fresh_line(high_bank, set), rnd(64));
+    x = add_elem(fresh_line(high_bank, set), rnd(64));
+    issue(older, -1, 0);
+    wait_performed(older, 40, "two banks");
+    wait_cycles(8);
+    issue(x, -1, 0);
+    wait_performed(x, 40, "two banks");
+    wait_cycles(10);
+
+    force_flush_slot = slot_of(x);
+    force_flush = 1;
+    wait_cycles(3);
+    line = fresh_line(low_bank, rnd(64));
+    again = add_elem(line, rnd(64));
+    if (again != x)
+      fail("bench: the flush did not free the slot for its next element");
+    issue(again, -1, 0);
+    wait_performed(again, 40, "two banks");
+    wait_cycles(10);
+
+    start_edge = edges + 1;
+    snoop_push(rnd(2), line, edges + 1, 0);
+    wait_squash(start_edge, SQUASH_BOUND + 8);
+    if (first_squash_pos(start_edge) != again)
+      fail($sformatf("two banks: the snoop of slot %0d, allocated again in bank %0d, did not squash it", slot_of(again), low_bank));
+    issue(hold, -1, 0);
+    drain("two banks", 600);
+  endtask
+
+  // Each bank's last read before a core reset returns a full row of live ways. The clear
+  // sweep must still leave every set empty, so that four early elements fit in it afterwards.
+  task automatic case_filter_after_reset();
+    int sets [4];
+    longint pos [$];
+    longint hold;
+    longint start_edge;
+    logic [31:0] q;
+    int line;
+
+    begin_case("filter cleared by a core reset after a full row was read");
+    settle(8, 200, "filter after reset");
+    core_reset(4);
+    wait_ready("filter after reset");
+
+    for (int b = 0; b < 4; b++) begin
+      sets[b] = rnd(64);
+      for (int w = 0; w < 4; w++)
+        pos.push_back(add_elem(fresh_line(b, sets[b]), w));
+    end
+    foreach (pos[i])
+      issue(pos[i], -1, 0);
+    foreach (pos[i])
+      wait_performed(pos[i], 60, "filter after reset");
+    wait_cycles(16);
+
+    // read each full row last, with a line that hits no way
+    start_edge = edges + 1;
+    for (int b = 0; b < 4; b++)
+      snoop_push(b % 2, fresh_line(b, sets[b]), edges + 1, 0);
+    while (snoop_q[0].size() > 0 || snoop_q[1].size() > 0)
+      wait_cycles(1);
+    wait_cycles(12);
+    if (squashes_since(start_edge) != 0)
+      fail("filter after reset: a snoop of an absent line squashed");
+
+    core_reset(4);
+    wait_ready("filter after reset");
+    pos.delete();
+    hold = add_hold(0);
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++)
+        pos.push_back(add_elem(fresh_line(b, sets[b]), w));
+    start_edge = edges + 1;
+    foreach (pos[i])
+      issue(pos[i], -1, 0);
+    foreach (pos[i])
+      wait_performed(pos[i], 60, "filter after reset");
+    wait_cycles(20);
+    if (squashes_since(start_edge) != 0)
+      fail($sformatf("filter after reset: early slot %0d squashed, its set was not empty after the sweep", slot_of(first_squash_pos(start_edge))));
+    check_reg(A_COUNTER + 8'(EV_FULL), 32'd0, "filter after reset, FULL_SET_COUNT");
+    check_reg(A_COUNTER + 8'(EV_UNTRACKED), 32'd0, "filter after reset, UNTRACKED_COUNT");
+
+    // each element must be tracked in its way
+    line = lsu_line[slot_of(pos[pos.size() - 1])];
+    start_edge = edges + 1;
+    snoop_push(1, line, edges + 1, 0);
+    wait_squash(start_edge, SQUASH_BOUND + 8);
+    if (first_squash_pos(start_edge) != pos[pos.size() - 1])
+      fail("filter after reset: the snoop of the youngest element did not squash it");
+    issue(hold, -1, 0);
+    drain("filter after reset", 800);
+    check_error(32'd0, "filter after reset");
+  endtask
+
+  // A short program with a squash, replays, a flush and retires
+  task automatic counted_traffic(input string what);
+    longint hold;
+    longint pos [$];
+    longint start_edge;
+    hold = add_hold(2);
+    for (int i = 0; i < 8; i++) begin
+      pos.push_back(add_elem(fresh_line(i % 4, rnd(64)), rnd(64)));
+      issue(pos[i], -1, 0);
+    end
+    foreach (pos[i])
+      wait_performed(pos[i], 40, what);
+    wait_cycles(10);
+    start_edge = edges + 1;
+    snoop_push(0, lsu_line[slot_of(pos[2])], edges + 1, 0);
+    wait_squash(start_edge, SQUASH_BOUND + 8);
+    settle(20, 400, what);
+    force_flush_slot = slot_of(pos[7]);
+    force_flush = 1;
+    wait_cycles(4);
+    issue(hold, -1, 0);
+    drain(what, 600);
+  endtask
+
+  task automatic case_count_enable();
+    begin_case("event counters with COUNT_EN clear");
+    settle(8, 200, "count enable");
+    reg_store(A_CONTROL, 32'h0);
+    count_en = 0;
+    check_reg(A_CONTROL, 32'h0, "COUNT_EN cleared");
+    counted_traffic("count enable clear");
+    check_all_registers("COUNT_EN clear");
+
+    reg_store(A_CONTROL, 32'h1);
+    count_en = 1;
+    counted_traffic("count enable set");
+    check_all_registers("COUNT_EN set again");
+  endtask
+
+  task automatic run_corners();
+    knobs_default();
+    say("corners: flush of elements that wait in the intake lanes");
+    for (int lane = 0; lane < LANES; lane++)
+      case_flush_in_lanes(lane, 0);
+    for (int lane = 0; lane < 2; lane++)
+      case_flush_in_lanes(lane, 1);
+
+    say("corners: allocation results of two banks for one slot");
+    for (int high = 1; high < 4; high++)
+      for (int low = 0; low < high; low++)
+        case_two_bank_results(low, high);
+
+    say("corners: clear sweep after a core reset");
+    case_filter_after_reset();
+
+    say("corners: event counters stopped and started");
+    case_count_enable();
+    check_all_registers("corners");
+    check_error(32'd0, "corners");
+  endtask
+
+  // ---------------------------------------------------------------
   // Main
 
   longint watchdog_ns;
@@ -3691,6 +4123,7 @@ module load_order_checker_tb;
     trace_on = $test$plusargs("trace");
     rng_core = name_hash(test_name) ^ (64'h9e37_79b9_7f4a_7c15 * (seed + 1));
     rng_reg = rng_core ^ 64'h5851_f42d_4c95_7f2d;
+    rng_spare = rng_core ^ 64'h2545_f491_4f6c_dd1d;
     if (rng_core == 0)
       rng_core = 1;
 
@@ -3769,6 +4202,8 @@ module load_order_checker_tb;
       "errors":   watchdog_ns = 25000;
       "review":   watchdog_ns = 20000;
       "fullset":  watchdog_ns = 30000;
+      "window":   watchdog_ns = 40000;
+      "corners":  watchdog_ns = 30000;
       default:    watchdog_ns = 10000;
     endcase
 
@@ -3799,6 +4234,8 @@ module load_order_checker_tb;
       "errors":   run_errors();
       "review":   run_review();
       "fullset":  run_fullset();
+      "window":   run_window();
+      "corners":  run_corners();
       default:    fail($sformatf("unknown run +test=%s", test_name));
     endcase
     finish_run();
