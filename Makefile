@@ -123,5 +123,5 @@ include model/model.mk
 include make/ci.mk
 include make/views.mk
 
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = model-selftest signoff-function ci-flow signoff-early
