@@ -103,6 +103,56 @@ place-report: place
 	    LAYOUT_BOXES=$(FLOW_OUT)/7_place_boxes.txt LAYOUT_PNG=$(FLOW_OUT)/7_place.png klayout -b -r flow/layout_image.py'
 	@cat $(FLOW_OUT)/7_place.rpt
 
+# Stages after placement
+.PHONY: stitch cts groute droute final gds
+
+stitch: place
+	@$(STAMP) $(FLOW_OUT)/8_stitch.stamp --log $(LOG)/8_stitch.log \
+	  --inputs flow/stitch.py $(OPENROAD_INPUTS) $(FLOW_OUT)/7_place.odb $(FLOW_OUT)/1_synth_synchronizers.txt \
+	    $(PLACE_SDC) constraints/common.sdc /opt/signoff/sdc.tcl \
+	  --prefixes STITCH_ SCAN_ENABLE PLACE_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/8_stitch.odb $(FLOW_OUT)/8_stitch_chains.json -- $(OPENROAD_PYTHON) flow/stitch.py
+
+# Both corners, for the stages from the clock tree on
+ROUTE_INPUTS = $(OPENROAD_INPUTS) flow/timing.tcl $(LIBS_FF) $(PLACE_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
+
+cts: stitch
+	@$(STAMP) $(FLOW_OUT)/9_cts.stamp --log $(LOG)/9_cts.log \
+	  --inputs flow/cts.tcl flow/clock_report.tcl $(ROUTE_INPUTS) $(CTS_SHIFT_SDC) $(FLOW_OUT)/8_stitch.odb \
+	  --prefixes CTS_ PLACE_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/9_cts.odb $(FLOW_OUT)/9_cts.rpt -- $(OPENROAD) flow/cts.tcl
+
+groute: cts
+	@$(STAMP) $(FLOW_OUT)/10_groute.stamp --log $(LOG)/10_groute.log \
+	  --inputs flow/groute.tcl flow/clock_report.tcl $(ROUTE_INPUTS) $(FLOW_OUT)/9_cts.odb \
+	  --prefixes GROUTE_ PLACE_ CTS_MAX $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/10_groute.odb $(FLOW_OUT)/10_groute.rpt $(FLOW_OUT)/10_groute_congestion.png \
+	  -- env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl
+	@cat $(FLOW_OUT)/10_groute.rpt
+
+droute: groute
+	@$(STAMP) $(FLOW_OUT)/11_droute.stamp --log $(LOG)/11_droute.log \
+	  --inputs flow/droute.tcl $(OPENROAD_INPUTS) $(FLOW_OUT)/10_groute.odb \
+	  --prefixes DROUTE_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/11_droute.odb -- $(OPENROAD) flow/droute.tcl
+
+final: droute
+	@$(STAMP) $(FLOW_OUT)/12_final.stamp --log $(LOG)/12_final.log \
+	  --inputs flow/final.tcl flow/clock_report.tcl flow/layout_image.py $(ROUTE_INPUTS) \
+	    $(FINAL_RCX_RULES) $(FLOW_OUT)/11_droute.odb \
+	  --prefixes FINAL_ PLACE_ FLOORPLAN_TAP CTS_MAX $(OPENROAD_VARS) --tools "klayout -v" \
+	  --outputs $(FLOW_OUT)/12_final.odb $(FLOW_OUT)/12_final.def $(FLOW_OUT)/12_final.v $(FLOW_OUT)/12_final.rpt \
+	    $(FLOW_OUT)/12_final.png \
+	  -- sh -c '$(OPENROAD) flow/final.tcl && \
+	    LAYOUT_BOXES=$(FLOW_OUT)/12_final_boxes.txt LAYOUT_PNG=$(FLOW_OUT)/12_final.png klayout -b -r flow/layout_image.py'
+	@cat $(FLOW_OUT)/12_final.rpt
+
+gds: final
+	@$(STAMP) $(FLOW_OUT)/12_final_gds.stamp --log $(LOG)/12_final_gds.log \
+	  --inputs flow/gds.py $(FLOW_OUT)/12_final.def $(KIT_LEFS) $(GDS_LAYER_TECH) $(GDS_CELL_FILES) \
+	  --prefixes GDS_ --vars KIT_LEFS --tools "klayout -v" \
+	  --outputs $(FLOW_OUT)/12_final.gds -- klayout -b -r flow/gds.py
+
 # Checks on the placed design, run every time
 .PHONY: ci-flow flow-checks check-floorplan check-floorplan-cases
 

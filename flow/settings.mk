@@ -69,3 +69,49 @@ export PLACE_SIGNAL_LAYERS = M2-M7
 export PLACE_CLOCK_LAYERS = M4-M7
 # The HB delay cells stay barred until hold repair after the tree.
 export PLACE_DONT_USE = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4* HB*
+
+# Scan stitching
+export STITCH_CORE_CLOCK = clk_core
+export STITCH_CORE_CHAINS = 8
+export STITCH_REG_CLOCK = clk_reg
+export STITCH_REG_CHAINS = 1
+export STITCH_BAND_ROWS = 4
+export STITCH_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export STITCH_ENABLE_DRIVER = BUFx4_ASAP7_75t_R
+
+# Clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_MAX_SLEW = 60
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_NDR_WIDTH = M4 0.048 M5 0.048 M6 0.064 M7 0.064
+export CTS_NDR_SPACING = M4 0.072 M5 0.072 M6 0.072 M7 0.072
+export CTS_DONT_USE = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+export CTS_SHIFT_SDC = constraints/shift.sdc
+export CTS_SETUP_MARGIN = 5
+export CTS_HOLD_MARGIN = 10
+export CTS_REPAIR_TNS = 0
+export CTS_SETUP_PASSES = 10
+export CTS_MAX_UTILIZATION = 70
+export CTS_MACRO_GATE = ICGx4_ASAP7_75t_R
+
+# Global route
+export GROUTE_SIGNAL_LAYERS = M2-M7
+export GROUTE_CLOCK_LAYERS = M4-M7
+export GROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2
+export GROUTE_CONGESTION_ITERATIONS = 100
+export GROUTE_IMAGE_RESOLUTION = 0.25
+
+# Detailed route
+export DROUTE_SIGNAL_LAYERS = M2-M7
+export DROUTE_END_ITERATION = 64
+
+# Fill, views and GDS
+export FINAL_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FINAL_NETLIST_SKIP = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L
+export FINAL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELL_FILES = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export GDS_ALLOW_ABSTRACT = fakeram7_64x256 fakeregfile_64x64

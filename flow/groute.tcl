@@ -1,0 +1,54 @@
+# Global route
+
+source flow/common.tcl
+source flow/timing.tcl
+source flow/clock_report.tcl
+read_db $out/9_cts.odb
+read_corner_liberty
+set block [ord::get_db_block]
+set report_file [open $out/10_groute.rpt w]
+
+# Read the functional constraints with the tree built
+set ::clock_tree_built 1
+set ::budget_rev $::env(PLACE_BUDGET_REV)
+read_sdc $::env(PLACE_SDC)
+set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
+source $::env(KIT_RC)
+
+# Set the layers and their adjustments
+# M2 and M3 carry the pin access of every cell and fill up first, so global
+# routing keeps more of their tracks in reserve than of the upper layers.
+# The congestion map of the run shows whether that split holds.
+set_routing_layers -signal $::env(GROUTE_SIGNAL_LAYERS) -clock $::env(GROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $out/10_groute_congestion.rpt -verbose
+write_guides $out/10_groute.guide
+
+# Check antennas
+# The kit's technology LEF has no antenna rules and the kit has no diode
+# cell, so there is nothing to repair. The check still runs, to show that.
+check_antennas -report_file $out/10_groute_antenna.rpt
+
+# Report setup and hold on the global routes
+estimate_parasitics -global_routing
+report_slack "groute"
+report_latency "groute"
+report_macro_latency "groute"
+report_limits "groute"
+report_clock_slew "groute"
+report_checks -path_delay max -format full_clock_expanded
+report_checks -path_delay min -format full_clock_expanded
+
+close $report_file
+write_db $out/10_groute.odb
+
+# Draw the congestion map and keep its numbers
+# The heat map has data only once save_image has started the viewer.
+save_image -resolution $::env(GROUTE_IMAGE_RESOLUTION) \
+    -display_option {{Heat Maps/Routing Congestion} true} $out/10_groute_congestion.png
+gui::dump_heatmap Routing $out/10_groute_congestion.csv
