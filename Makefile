@@ -125,7 +125,7 @@ cts: stitch
 groute: cts
 	@$(STAMP) $(FLOW_OUT)/10_groute.stamp --log $(LOG)/10_groute.log \
 	  --inputs flow/groute.tcl flow/clock_report.tcl $(ROUTE_INPUTS) $(FLOW_OUT)/9_cts.odb \
-	  --prefixes GROUTE_ PLACE_ CTS_MAX $(OPENROAD_VARS) \
+	  --prefixes GROUTE_ PLACE_ CTS_ $(OPENROAD_VARS) \
 	  --outputs $(FLOW_OUT)/10_groute.odb $(FLOW_OUT)/10_groute.rpt $(FLOW_OUT)/10_groute_congestion.png \
 	  -- env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl
 	@cat $(FLOW_OUT)/10_groute.rpt

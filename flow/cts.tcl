@@ -74,7 +74,11 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -apply_ndr none \
     -dont_use_dummy_load
-repair_clock_nets
+
+# Buffer the wire from each clock pin to its root
+# The clock pins sit on the south edge. Unbuffered, the port's driver saw
+# 145 ps of slew at the root buffer in the trial.
+repair_clock_nets -max_wire_length $::env(CTS_ROOT_WIRE_LENGTH)
 
 # Hang the SRAM clock gates on the register tree
 # Each gate takes the input of the nearest leaf buffer below the net that

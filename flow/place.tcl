@@ -18,8 +18,11 @@ foreach tie [list $::env(SYNTH_TIE_LOW) $::env(SYNTH_TIE_HIGH)] {
     repair_tie_fanout -separation 0.5 [join $tie /]
 }
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0
+# Place globally, driven by timing and routability
+# The window's compare logic packs the centre, where global routing of the
+# depth-256 trial found the median gcell at 81% and 1,317 gcells full.
+# Routability mode spreads cells out of such spots before legalization.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

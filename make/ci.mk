@@ -21,7 +21,7 @@ signoff-early: place
 # Every check and script on the final database
 # Each step runs even when one before it failed. The table of figures is
 # written from whatever the steps left, and the target fails after it.
-signoff: final
+signoff: gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; python3 scripts/ci_steps.py $(SIGNOFF_STEPS) || status=1; \
 	python3 scripts/signoff_table.py --report $(SIGNOFF_OUT)/full/report.json --out runs/signoff.csv \
