@@ -212,7 +212,7 @@ Scan and clock gating
 
 Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. There are 9 chains, 8 on ``clk_core`` and 1 on ``clk_reg``, so that no chain crosses a clock. The scan ports stand in the RTL with ``scan_out`` tied low and are stitched by placement order in the flow.
 
-The window is clock-gated in groups of four entries, and the event counters and the replay output in groups of their own. The filter macros' clock is gated by their access, and the replay macros' write clock by the write and read clock by the read, because the macros' Liberty charges 1.345 pJ on every clock edge whatever the enables say. Every clock gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
+The window is clock-gated in groups of four entries, and the event counters and the replay output in groups of their own. The replay output has three groups: the valid bits, the output data and the skid data. The filter macros' clock is gated by their access, and the replay macros' write clock by the write, because the macros' Liberty charges 1.345 pJ on every clock edge whatever the enables say. The replay macros' read clocks run in every cycle in which the replay engine may read. This is known one cycle ahead, because a read needs an entry that the last cycle's replay left squashed or that a squash at one of the last two edges reached. Every clock gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
 
 Floorplan
 ---------
@@ -243,7 +243,7 @@ The drop limit is 3% of the supply on each rail, 21 mV at TT. The requirements c
 Budgets
 -------
 
-Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which drives the load enable of the replay output flops and its skid entry directly, because a registered ready would let the LSU take a beat twice. That path is a buffer tree and a multiplexer, well inside the 389 ps.
+Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which the replay output uses in the same cycle, because a registered ready would let the LSU take a beat twice. It drives the enable of the clock gate of the output data, one gate from the pin, and the muxes of the eight valid flops. Note that a gate's clock pin sits early in the clock tree, so this enable path must stay short.
 
 =================  ========  ========  ============================
 Interface          Rev A     Rev B     Left inside the block, rev B

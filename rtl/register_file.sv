@@ -100,16 +100,33 @@ module register_file #(
   assign event_count[7] = {2'b00, event_flush};
 
   // Event counters
+  // Register each event in front of its counter, so that the long wires from
+  // the event sources never reach the 32-bit increment. A write drops the
+  // event of its own cycle and the one still registered, so the loaded value
+  // stands exactly as if every count had landed at once. A read sees each
+  // count one cycle late, which the request's synchronizer already hides.
   // Each counter has its own clock gate, open while it counts, while it is
   // written and while the core is in reset.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
     logic        write_counter;
     logic        counting;
     logic        counter_clk;
+    logic [2:0]  pending_q;
     logic [31:0] count_q;
 
     assign write_counter = access_valid & access_write & (access_addr == ADDR_COUNTER_BASE + 8'(index));
-    assign counting = count_en_q & (event_count[index] != 3'b000);
+
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        pending_q <= 3'b000;
+      end else if (count_en_q && !write_counter) begin
+        pending_q <= event_count[index];
+      end else begin
+        pending_q <= 3'b000;
+      end
+    end
+
+    assign counting = |pending_q;
 
     clock_gate u_clock_gate (
       .clk         (clk_core),
@@ -125,7 +142,7 @@ module register_file #(
       end else if (write_counter) begin
         count_q <= access_wdata;
       end else if (counting) begin
-        count_q <= count_q + 32'(event_count[index]);
+        count_q <= count_q + 32'(pending_q);
       end
     end
 

@@ -111,7 +111,6 @@ module replay_engine
   logic [LANES-1:0] lane_squashed;
   logic [LANES-1:0] lane_blocked;
   logic [LANES-1:0] lane_offered;
-  logic [1:0] stop_lane;
   logic stop;
 
   assign position_word = position[7:2];
@@ -132,12 +131,6 @@ module replay_engine
       lane_blocked[lane] = (2'(lane) >= position_lane) & (waiting | (squashed_all[lane_slot] & held));
     end
     stop = |lane_blocked;
-    stop_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_blocked[lane]) begin
-        stop_lane = 2'(lane);
-      end
-    end
     lane_offered = lane_squashed & ~lane_blocked & ~(lane_blocked << 1) & ~(lane_blocked << 2) & ~(lane_blocked << 3);
   end
 
@@ -159,7 +152,7 @@ module replay_engine
   logic squash_live;
   logic flush_moves;
   logic retire_moves;
-  logic advance;
+  logic step;
   slot_t position_next;
 
   assign next_word = (position_word == word_t'(WORDS - 1)) ? '0 : position_word + 1'b1;
@@ -169,11 +162,14 @@ module replay_engine
   assign squash_live = squash_valid_q & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer));
   assign flush_moves = flush_valid_q & slot_at_or_after(position, flush_slot_q, pointer);
   assign retire_moves = slot_before(position, retire_end, pointer);
-  assign advance = active & (~|lane_offered | can_take);
+  assign step = ~|lane_offered | can_take;
 
   // Settle every outcome but the scan's from flops
   // The scan of the word settles late, so the next position is worked out
   // for each slot that the scan can move to, and the scan only selects one.
+  // The outcome while idle is worked out apart, because the window's report
+  // of squashed entries is late too and must only drive the last mux.
+  slot_t idle_next;
   slot_t hold_next;
   slot_t word_next;
   slot_t stop_next [LANES];
@@ -192,25 +188,43 @@ module replay_engine
   endfunction
 
   always_comb begin
-    hold_next = settle(position, slot_before(squash_slot_q, position, pointer), squash_live, ~active,
+    idle_next = settle(position, slot_before(squash_slot_q, position, pointer), squash_live, 1'b1,
                        squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
-    word_next = settle({next_word, 2'b00}, slot_before(squash_slot_q, {next_word, 2'b00}, pointer), squash_live, ~active,
+    hold_next = settle(position, slot_before(squash_slot_q, position, pointer), squash_live, 1'b0,
+                       squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
+    word_next = settle({next_word, 2'b00}, slot_before(squash_slot_q, {next_word, 2'b00}, pointer), squash_live, 1'b0,
                        squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
     for (int lane = 0; lane < LANES; lane++) begin
-      stop_next[lane] = settle({position_word, 2'(lane)}, slot_before(squash_slot_q, {position_word, 2'(lane)}, pointer), squash_live, ~active,
+      stop_next[lane] = settle({position_word, 2'(lane)}, slot_before(squash_slot_q, {position_word, 2'(lane)}, pointer), squash_live, 1'b0,
                                squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
     end
   end
 
+  // Pick the next position with one-hot selects
+  // The first blocked lane picks its own candidate directly, so that the
+  // late scan does not pass through an encoder and a second mux.
+  logic [LANES-1:0] first_blocked;
+  logic pick_hold;
+  logic pick_word;
+  slot_t busy_next;
+
   always_comb begin
-    if (!advance) begin
-      position_next = hold_next;
-    end else if (stop) begin
-      position_next = stop_next[stop_lane];
-    end else begin
-      position_next = word_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_blocked[lane] = lane_blocked[lane] & ~|(lane_blocked & ((LANES'(1) << lane) - 1'b1));
     end
   end
+
+  assign pick_hold = ~step;
+  assign pick_word = step & ~stop;
+
+  always_comb begin
+    busy_next = ({8{pick_hold}} & hold_next) | ({8{pick_word}} & word_next);
+    for (int lane = 0; lane < LANES; lane++) begin
+      busy_next = busy_next | ({8{step & first_blocked[lane]}} & stop_next[lane]);
+    end
+  end
+
+  assign position_next = active ? busy_next : idle_next;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -244,17 +258,41 @@ module replay_engine
   assign replay_issue_valid = read_valid;
   assign replay_issue_word = read_word;
 
+  // Open the read clocks a cycle ahead
+  // A read needs a squashed entry. Every entry squashed in this cycle was
+  // left squashed by the last cycle's replay, or was squashed by the squash
+  // at the last edge or, carried from an intake lane, by the one before.
+  logic squash_seen_q;
+  logic read_clock_on_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      squash_seen_q <= 1'b0;
+      read_clock_on_q <= 1'b0;
+    end else begin
+      squash_seen_q <= squash_valid_q;
+      read_clock_on_q <= squashed_any | squash_valid_q | squash_seen_q;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      read_clock_open: assert (!present || read_clock_on_q);
+    end
+  end
+
   // Replay address banks
   for (genvar bank = 0; bank < LANES; bank++) begin : gen_replay_bank
     replay_sram u_replay_sram (
-      .clk        (clk_core),
-      .scan_en    (scan_en),
-      .write      (replay_write[bank]),
-      .write_word (replay_write_word[6*bank +: 6]),
-      .write_data (replay_write_addr[ADDR_BITS*bank +: ADDR_BITS]),
-      .read       (present & lane_offered[bank]),
-      .read_word  (position_word),
-      .read_data  (read_data[bank])
+      .clk               (clk_core),
+      .scan_en           (scan_en),
+      .write             (replay_write[bank]),
+      .write_word        (replay_write_word[6*bank +: 6]),
+      .write_data        (replay_write_addr[ADDR_BITS*bank +: ADDR_BITS]),
+      .read              (present & lane_offered[bank]),
+      .read_clock_enable (read_clock_on_q),
+      .read_word         (position_word),
+      .read_data         (read_data[bank])
     );
   end
 
@@ -268,16 +306,12 @@ module replay_engine
   assign read_kept = read_valid & ~lanes_removed(read_word);
 
   // Front of the output stage
-  // The ready pin only selects between the held beat and the front beat, so
-  // it drives a 2:1 mux in front of the output and skid flops.
   logic output_free;
   logic [LANES-1:0] front_valid;
   word_t front_word;
   logic [LANES-1:0][ADDR_BITS-1:0] front_addr;
   logic [LANES-1:0] refill_valid;
   logic [LANES-1:0] stall_valid;
-  word_t stall_word;
-  logic [LANES-1:0][ADDR_BITS-1:0] stall_addr;
 
   assign output_free = ~|out_valid | lsu_replay_ready;
 
@@ -288,30 +322,26 @@ module replay_engine
       front_addr = skid_addr;
       refill_valid = read_kept;
       stall_valid = skid_kept;
-      stall_word = skid_word;
-      stall_addr = skid_addr;
     end else begin
       front_valid = read_kept;
       front_word = read_word;
       front_addr = read_data;
       refill_valid = '0;
       stall_valid = read_kept;
-      stall_word = read_word;
-      stall_addr = read_data;
     end
   end
 
-  // Output stage and skid entry on their own gated clock
-  logic output_clock;
+  // Valid bits on their own gated clock
+  logic valid_clock;
 
   clock_gate u_output_clock_gate (
     .clk         (clk_core),
     .enable      (|read_valid | |out_valid | |skid_valid | ~core_rst_n),
     .test_enable (scan_en),
-    .gated_clk   (output_clock)
+    .gated_clk   (valid_clock)
   );
 
-  always_ff @(posedge output_clock) begin
+  always_ff @(posedge valid_clock) begin
     if (!core_rst_n) begin
       out_valid <= '0;
       skid_valid <= '0;
@@ -324,15 +354,47 @@ module replay_engine
     end
   end
 
-  always_ff @(posedge output_clock) begin
-    if (output_free) begin
-      out_word <= front_word;
-      out_addr <= front_addr;
-      skid_word <= read_word;
-      skid_addr <= read_data;
-    end else begin
-      skid_word <= stall_word;
-      skid_addr <= stall_addr;
+  // Load the output and skid data through clock gates
+  // The ready pin reaches the output data only through its clock gate's
+  // enable, one gate from the pin, and never through a data mux. The skid
+  // entry takes every read beat, because a beat is read only while the skid
+  // entry is empty, so the entry is never full while the read stage is.
+  logic out_load;
+  logic skid_load;
+  logic out_clock;
+  logic skid_clock;
+
+  assign out_load = (|out_valid & lsu_replay_ready) | (~|out_valid & (|read_valid | |skid_valid));
+  assign skid_load = |read_valid;
+
+  clock_gate u_out_clock_gate (
+    .clk         (clk_core),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  clock_gate u_skid_clock_gate (
+    .clk         (clk_core),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_word <= front_word;
+    out_addr <= front_addr;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_word <= read_word;
+    skid_addr <= read_data;
+  end
+
+  // Check that the skid entry and the read stage never hold beats together
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      skid_or_read: assert (!(|skid_valid && |read_valid));
     end
   end
 

@@ -7,6 +7,7 @@ module replay_sram (
   input  logic [5:0]  write_word,
   input  logic [51:0] write_data,
   input  logic        read,
+  input  logic        read_clock_enable,
   input  logic [5:0]  read_word,
   output logic [51:0] read_data
 );
@@ -19,7 +20,9 @@ module replay_sram (
 
   // Gate each macro clock by its own port
   // The macro's Liberty charges energy on every clock edge whatever the
-  // enables say, so each port's clock runs only when that port is used.
+  // enables say, so each port's clock runs only when that port may be used.
+  // The read clock takes a registered superset of the read, because the read
+  // itself settles too late for the gate's enable.
   clock_gate u_write_clock_gate (
     .clk         (clk),
     .enable      (write),
@@ -29,7 +32,7 @@ module replay_sram (
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
-    .enable      (read),
+    .enable      (read_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
