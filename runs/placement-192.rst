@@ -71,9 +71,63 @@ P8's worst endpoints:
 
 The LSU intake inputs meet rev B's 722 ps with 88 ps to spare, the LSU outputs with 64 ps, the ROB inputs with 34 ps and the snoop outputs with 215 ps. ``lsu_replay_ready`` misses by 13 ps through a tree of about 230 loads.
 
+Second round (runs P9 to P11)
+-----------------------------
+
+From P9 on, the outline is the one sized for the depth-192 design (core 148.9 x 223.6 um, from 8,800 um2 of projected routed cells). P8 left three paths: the replay position scan, the filter results into the event counters, and ``lsu_replay_ready`` into about 230 replay output flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Synthesized cells
+     - Placed cells
+     - Placed cell area (um2)
+   * - P9
+     - events registered ahead of the counters, replay output data on a gate enabled from ready, one-hot copy of the replay position
+     - -266.7
+     - -19.0
+     - 248
+     - 60,041
+     - 75,189
+     - 7,809
+   * - P10
+     - one-hot position dropped, first blocked lane picks its own next position, skid data on its own gate
+     - -121.8
+     - -0.90
+     - 10
+     - 61,104
+     - 75,734
+     - 7,772
+   * - P11
+     - idle-case position worked out apart, replay read clocks opened from a flop (commit ``c6c8ed1``)
+     - -61.4
+     - -0.59
+     - 19
+     - 60,495
+     - 74,220
+     - 7,666
+
+A one-hot copy of the position (P9) made the scan slower, because its 48-bit select had to reach entry bits spread over the window, so it was dropped. In P10 the window's late ``squashed_any`` still drove the whole next-position choice, and P11 confines it to the last 2:1 multiplexer.
+
+P11's worst endpoints:
+
+::
+
+    -61.4 ps  retire_count_q[0] -> squash_mask[169]                   (retire range into the squash range)
+    -59.8 ps  replay position -> position[0]
+    -33.6 ps  accept_slot[16] -> intake_drop
+    -27.1 ps  -> intake_keep
+
+Every LSU port path meets rev B's 722 ps in P11: ``lsu_replay_ready`` +98.7 ps, LSU outputs +40.0 ps, LSU intake inputs +84.8 ps, and the event counters +170.6 ps. The ROB and snoop inputs have +4.5 ps. The placement stage repairs no timing, so the paths above move by tens of picoseconds between runs. The trial target (-56 ps) is missed by 5.4 ps at placement. The clock tree stage repairs setup, and its figures are in the record of the first routed run.
+
 Size
 ----
 
-At depth 192 the design synthesizes to 61,765 cells (6,634 flops, 69 clock gates, 6,400 um2) and places at 76,353 cells (72,173 without taps, 7,780 um2). This is the lowest depth that the requirements allow, and it is still about 44% above the planned 50,000 placed cells. The window's entries, with their location compare for two snoop channels and their update logic for four lanes, four allocation results, squash, flush, retire and replay, set most of that.
+At depth 192 the design synthesizes to 60,495 cells (6,348 um2) and places at 74,220 cells including 4,180 taps (7,666 um2, run P11). This is the lowest depth that the requirements allow, and it is still about 44% above the planned 50,000 placed cells. The window's entries, with their location compare for two snoop channels and their update logic for four lanes, four allocation results, squash, flush, retire and replay, set most of that.
 
 Not run: the clock tree, routing, and any sign-off check beyond the testbench (design and bench passed on P8's RTL, all 9 runs, with figures unchanged).

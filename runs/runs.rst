@@ -126,3 +126,39 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 7,780
      - 40.4%
      - `placement-192.rst`
+   * - P9
+     - detailed placement
+     - -267
+     - -19.0
+     - not run
+     - not run
+     - not run
+     - 148.9 x 223.6
+     - 75,189
+     - 7,809
+     - 45.3%
+     - `placement-192.rst`
+   * - P10
+     - detailed placement
+     - -122
+     - -0.90
+     - not run
+     - not run
+     - not run
+     - 148.9 x 223.6
+     - 75,734
+     - 7,772
+     - 45.2%
+     - `placement-192.rst`
+   * - P11
+     - detailed placement
+     - -61
+     - -0.59
+     - not run
+     - not run
+     - not run
+     - 148.9 x 223.6
+     - 74,220
+     - 7,666
+     - 44.9%
+     - `placement-192.rst`
