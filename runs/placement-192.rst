@@ -128,6 +128,6 @@ Every LSU port path meets rev B's 722 ps in P11: ``lsu_replay_ready`` +98.7 ps, 
 Size
 ----
 
-At depth 192 the design synthesizes to 60,495 cells (6,348 um2) and places at 74,220 cells including 4,180 taps (7,666 um2, run P11). This is the lowest depth that the requirements allow, and it is still about 44% above the planned 50,000 placed cells. The window's entries, with their location compare for two snoop channels and their update logic for four lanes, four allocation results, squash, flush, retire and replay, set most of that.
+At depth 192 the design synthesizes to 60,495 cells (6,348 um2) and places at 74,220 cells including 4,180 taps (7,666 um2, run P11). This is the lowest depth that the requirements allow, and it is still about 48% above the planned 50,000 placed cells. The window's entries, with their location compare for two snoop channels and their update logic for four lanes, four allocation results, squash, flush, retire and replay, set most of that.
 
 Not run: the clock tree, routing, and any sign-off check beyond the testbench (design and bench passed on P8's RTL, all 9 runs, with figures unchanged).
