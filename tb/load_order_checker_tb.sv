@@ -458,6 +458,10 @@ module load_order_checker_tb;
 
   squash_log_t squash_log [$];
 
+  // Replay beats taken, by edge and word
+  longint      beat_edges [$];
+  int          beat_words [$];
+
   typedef struct {
     longint edge_a;
     longint pos;
@@ -1514,6 +1518,16 @@ module load_order_checker_tb;
     if (take_beat) begin
       if (rr_took_last)
         rr_back_to_back++;
+      for (int l = 0; l < LANES; l++)
+        if (s_rp_v[l]) begin
+          beat_edges.push_back(n);
+          beat_words.push_back(int'(s_rp_slot[l][7:2]));
+          break;
+        end
+      while (beat_edges.size() > 256) begin
+        void'(beat_edges.pop_front());
+        void'(beat_words.pop_front());
+      end
       do_replay(n);
     end
     rr_took_last = take_beat;
@@ -2011,6 +2025,8 @@ module load_order_checker_tb;
   function automatic void begin_case(string name);
     say($sformatf("case: %s", name));
     squash_log.delete();
+    beat_edges.delete();
+    beat_words.delete();
     latency_log.delete();
     intake_log.delete();
   endfunction
@@ -3710,7 +3726,8 @@ module load_order_checker_tb;
   endtask
 
   // Each step leaves one slot unperformed (the hole) and performs the slot after it, which a
-  // snoop must then squash. The squashed slot's replay is held back, so it is the next hole.
+  // snoop must then squash. A snoop of the slot before the hole must squash nothing. The
+  // squashed slot's replay is held back, so it is the next hole.
   // With probes on, each step first hands the performed slot over again on every lane and
   // snoops another line of its set, and neither may squash it.
   task automatic walk_pass(input bit probes, input string what);
@@ -3759,6 +3776,30 @@ module load_order_checker_tb;
         wait_cycles(3);
       end
 
+      // snoop the slot just older than the hole, which is not early
+      // Its replay has only just been handed over again. Wait until its allocation is written,
+      // because while it is in flight a squash of another element of its set is allowed.
+      if (hole > retired_seq) begin
+        longint older = hole - 1;
+        wait_performed(older, 60, what);
+        wait_cycles(12);
+        start_edge = edges + 1;
+        snoop_push(1, lsu_line[slot_of(older)], edges + 1, 0);
+        begin
+          int guard = 0;
+          while ((snoop_q[1].size() > 0 || edges < snoop_last_accept[1] + SQUASH_BOUND + 2) && guard < 60) begin
+            wait_cycles(1);
+            guard++;
+          end
+        end
+        if (squashes_since(start_edge) != 0) begin
+          missed++;
+          fail($sformatf("%s: the snoop of slot %0d, older than unperformed slot %0d, squashed slot %0d",
+                         what, slot_of(older), slot_of(hole), slot_of(first_squash_pos(start_edge))));
+        end
+        start_edge = edges + 1;
+      end
+
       snoop_push(0, line, edges + 1, 0);
       wait_squash(start_edge, SQUASH_BOUND + 8);
       if (squashes_since(start_edge) == 0) begin
@@ -3799,7 +3840,7 @@ module load_order_checker_tb;
       if (squashes_since(start_edge) != 0)
         fail($sformatf("%s: a snoop squashed slot %0d while every slot was performed", what, slot_of(first_squash_pos(start_edge))));
     end
-    say($sformatf("%s: done, %0d steps without their squash", what, missed));
+    say($sformatf("%s: done, %0d steps with a missed or wrong squash", what, missed));
     rob_hold_at = NEVER;
     drain(what, 1500);
   endtask
@@ -4049,6 +4090,83 @@ module load_order_checker_tb;
     check_all_registers("COUNT_EN set again");
   endtask
 
+  // A squash near the end of the window replays a range that runs through the last word into
+  // word 0. The engine reads the next word in every cycle in which its output can take a beat,
+  // and the wrap is one more step, so with replay ready held high the beats on either side of
+  // the wrap must come no further apart than any other two beats of the same replay.
+  task automatic case_replay_wrap(input int words_before, input int words_after);
+    longint hold;
+    longint first;
+    longint last;
+    longint start_edge;
+    int expected [$];
+    int wrap_at = -1;
+    longint wrap_gap = -1;
+    longint other_gap = 0;
+    int guard = 0;
+
+    begin_case($sformatf("replay of %0d words before the wrap to slot 0 and %0d after it", words_before, words_after));
+    move_window_to(depth - 4 * words_before - 1, "replay wrap");
+
+    // hold the pointer slot back, so every later slot is early
+    hold = add_hold(rnd(4));
+    first = prog_end;
+    for (int i = 0; i < 4 * (words_before + words_after); i++)
+      issue(add_elem(slot_line(slot_of(prog_end)), rnd(64)), -1, 0);
+    last = prog_end - 1;
+    for (longint k = first; k <= last; k++)
+      wait_performed(k, 80, "replay wrap");
+    wait_cycles(16);
+
+    // squash the whole range and take every beat as it comes
+    for (int w = 0; w < words_before + words_after; w++)
+      expected.push_back(int'(slot_of(first + 4 * w)) / 4);
+    rr_force = 1;
+    start_edge = edges + 1;
+    snoop_push(0, lsu_line[slot_of(first)], edges + 1, 0);
+    wait_squash(start_edge, SQUASH_BOUND + 8);
+    if (first_squash_pos(start_edge) != first)
+      fail($sformatf("replay wrap: the snoop of slot %0d squashed %s", slot_of(first),
+                     squashes_since(start_edge) == 0 ? "nothing" : $sformatf("slot %0d", slot_of(first_squash_pos(start_edge)))));
+    while (beat_words.size() < expected.size() && guard < 40 * (words_before + words_after)) begin
+      wait_cycles(1);
+      guard++;
+    end
+    rr_force = -1;
+
+    // compare the wrap with every other step
+    if (beat_words.size() < expected.size()) begin
+      fail($sformatf("replay wrap: %0d of %0d beats taken in %0d cycles", beat_words.size(), expected.size(), guard));
+    end else begin
+      for (int i = 0; i < expected.size(); i++)
+        if (beat_words[i] != expected[i]) begin
+          fail($sformatf("replay wrap: beat %0d carries word %0d, expected word %0d", i, beat_words[i], expected[i]));
+          break;
+        end
+      for (int i = 1; i < expected.size(); i++) begin
+        longint gap = beat_edges[i] - beat_edges[i - 1];
+        if (expected[i] == 0) begin
+          wrap_at = i;
+          wrap_gap = gap;
+        end else if (gap > other_gap) begin
+          other_gap = gap;
+        end
+      end
+      if (wrap_at < 0) begin
+        fail("bench: replay wrap: the range does not reach word 0");
+      end else begin
+        say($sformatf("replay wrap: word %0d to word 0 took %0d cycles, every other step at most %0d",
+                      expected[wrap_at - 1], wrap_gap, other_gap));
+        if (wrap_gap > other_gap)
+          fail($sformatf("replay wrap: the beat of word 0 came %0d cycles after the beat of word %0d, other steps took at most %0d",
+                         wrap_gap, expected[wrap_at - 1], other_gap));
+      end
+    end
+
+    issue(hold, -1, 0);
+    drain("replay wrap", 1500);
+  endtask
+
   task automatic run_corners();
     knobs_default();
     say("corners: flush of elements that wait in the intake lanes");
@@ -4067,6 +4185,9 @@ module load_order_checker_tb;
 
     say("corners: event counters stopped and started");
     case_count_enable();
+
+    say("corners: replay throughput across the end of the window");
+    case_replay_wrap(6, 7);
     check_all_registers("corners");
     check_error(32'd0, "corners");
   endtask
