@@ -34,6 +34,11 @@ else:
         design = json.load(handle)
     sources = [os.path.join(ROOT, path) for path in design["files"]]
     sources += sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
+
+    # Add the kit's model of the clock-gate cell that clock_gate wraps
+    kit_models = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog", "stdcell",
+                              "asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    sources.append(kit_models)
 missing = [path for path in sources if not os.path.isfile(path)]
 if missing:
     fail(f"missing sources: {' '.join(missing)}")
