@@ -78,10 +78,9 @@ sources.VDD = [
   ["M9", 8.16, 212.16], ["M9", 51.36, 212.16], ["M9", 94.56, 212.16], ["M9", 137.76, 212.16],
 ]
 sources.VSS = [
-  ["M9", 27.76, 32.16], ["M9", 70.96, 32.16], ["M9", 114.16, 32.16], ["M9", 157.36, 32.16],
-  ["M9", 27.76, 72.16], ["M9", 70.96, 72.16], ["M9", 114.16, 72.16], ["M9", 157.36, 72.16],
-  ["M9", 27.76, 112.16], ["M9", 70.96, 112.16], ["M9", 114.16, 112.16], ["M9", 157.36, 112.16],
-  ["M9", 27.76, 152.16], ["M9", 70.96, 152.16], ["M9", 114.16, 152.16], ["M9", 157.36, 152.16],
-  ["M9", 27.76, 192.16], ["M9", 70.96, 192.16], ["M9", 114.16, 192.16], ["M9", 157.36, 192.16],
-  ["M9", 27.76, 232.16], ["M9", 70.96, 232.16], ["M9", 114.16, 232.16], ["M9", 157.36, 232.16],
+  ["M9", 27.76, 32.16], ["M9", 70.96, 32.16], ["M9", 114.16, 32.16],
+  ["M9", 27.76, 72.16], ["M9", 70.96, 72.16], ["M9", 114.16, 72.16],
+  ["M9", 27.76, 112.16], ["M9", 70.96, 112.16], ["M9", 114.16, 112.16],
+  ["M9", 27.76, 152.16], ["M9", 70.96, 152.16], ["M9", 114.16, 152.16],
+  ["M9", 27.76, 192.16], ["M9", 70.96, 192.16], ["M9", 114.16, 192.16],
 ]
