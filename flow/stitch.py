@@ -161,6 +161,14 @@ def chains_of(flops, count):
     return chains
 
 
+def port_name(base, index):
+    # Bus bits and escaped bit names are both accepted
+    for name in (f"{base}[{index}]", f"{base}\\[{index}\\]"):
+        if block.findBTerm(name) is not None:
+            return name
+    return f"{base}[{index}]"
+
+
 def port_x(name):
     bterm = block.findBTerm(name)
     if bterm is None:
@@ -177,13 +185,13 @@ for port in sorted(chain_counts, key=lambda clock: -chain_counts[clock]):
     count = chain_counts[port]
     indices = list(range(port_index, port_index + count))
     port_index += count
-    indices.sort(key=lambda index: port_x(f"scan_in\\[{index}\\]"))
+    indices.sort(key=lambda index: port_x(port_name("scan_in", index)))
     for index, flops in zip(indices, chains_of(domains[port], count)):
         plan.append((index, port, flops))
 plan.sort()
 total_chains = sum(chain_counts.values())
 extra = [bterm.getName() for bterm in block.getBTerms()
-         if re.fullmatch(r"scan_in\\\[(\d+)\\\]", bterm.getName())
+         if re.fullmatch(r"scan_in\\?\[(\d+)\\?\]", bterm.getName())
          and int(re.search(r"\d+", bterm.getName()).group()) >= total_chains]
 if extra:
     sys.exit(f"stitch: ports {' '.join(extra)} have no chain")
@@ -212,8 +220,8 @@ def clamp_y(y):
 # through a buffer beside the flop, in place of the tie that held it low.
 report = []
 for index, port, flops in plan:
-    in_name = f"scan_in\\[{index}\\]"
-    out_name = f"scan_out\\[{index}\\]"
+    in_name = port_name("scan_in", index)
+    out_name = port_name("scan_out", index)
     in_term = block.findBTerm(in_name)
     out_term = block.findBTerm(out_name)
     if out_term is None:

@@ -51,6 +51,15 @@ hierarchy -check -top $top
 # The early ABC pass and the full-adder map are left out, so that the final
 # ABC run maps adders as plain logic for delay. Large ASAP7 blocks mapped to
 # the full-adder cells have missed timing.
+# Map the register arrays to flops word by word
+# Left to synth, memory_share merges neighbouring words into wider ones in a
+# few window groups, so that the flop names no longer follow the RTL's
+# entries and the netlist cannot be matched to the RTL register by register.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 synth -top $top -flatten -noabc
 opt_clean -purge
 
@@ -69,8 +78,13 @@ opt_clean -purge
 
 # Tie constants and split buses
 hilomap -singleton -locell {*}$::env(SYNTH_TIE_LOW) -hicell {*}$::env(SYNTH_TIE_HIGH)
-splitnets -ports
 opt_clean -purge
+
+# Buffer outputs that share a net
+# Lanes that present the same word drive several output ports from one flop.
+# Without a buffer each such port is an assign in the netlist, which the
+# placer reads as one net with several ports.
+insbuf -buf {*}$::env(SYNTH_PORT_BUFFER)
 
 # Check and write
 tee -o $out/1_synth_check.txt check -mapped
