@@ -249,6 +249,17 @@ for index, port, flops in plan:
     out_net = out_term.getNet()
     for term in list(out_net.getITerms()):
         tie = term.getInst()
+
+        # Take out the buffer that synthesis put between a shared tie and the port
+        if tie.getMaster().getName().startswith("BUF"):
+            source = tie.findITerm("A").getNet()
+            feeders = [other for other in source.getITerms() if other.isOutputSignal()] if source else []
+            if len(feeders) == 1 and feeders[0].getInst().getMaster().getName().startswith("TIE"):
+                odb.dbInst.destroy(tie)
+                if not any(other.isInputSignal() for other in source.getITerms()) and not source.getBTerms():
+                    odb.dbInst.destroy(feeders[0].getInst())
+                    odb.dbNet.destroy(source)
+                continue
         if not tie.getMaster().getName().startswith("TIE"):
             sys.exit(f"stitch: {plain(out_name)} is driven by {plain(tie.getName())}, not by a tie")
         term.disconnect()

@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched by the flow after synthesis"
 
+# Lane numbers in the replay slots
+[[allow]]
+what = "constant_output"
+names = ["lsu_replay_slot[0]", "lsu_replay_slot[1]", "lsu_replay_slot[8]", "lsu_replay_slot[9]",
+         "lsu_replay_slot[16]", "lsu_replay_slot[17]", "lsu_replay_slot[24]", "lsu_replay_slot[25]"]
+reason = "replay lane n always carries slot {word, n}, so bits [1:0] of each lane's slot are the lane number"
+
 # Resets, released through their synchronizers
 [[crossing]]
 scheme = "reset"
