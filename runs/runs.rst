@@ -162,3 +162,15 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 7,666
      - 44.9%
      - `placement-192.rst`
+   * - F1
+     - global route (stopped)
+     - -203
+     - -1.2
+     - -2.3 (FF)
+     - 0
+     - not run
+     - 148.9 x 223.6
+     - 
+     - 
+     - 
+     - `first-route-trial.rst`
