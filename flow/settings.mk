@@ -97,6 +97,7 @@ export CTS_REPAIR_TNS = 0
 export CTS_SETUP_PASSES = 10
 export CTS_MAX_UTILIZATION = 70
 export CTS_MACRO_GATE = ICGx4_ASAP7_75t_R
+export CTS_MACRO_GATE_GAP = 3.0
 export CTS_ROOT_WIRE_LENGTH = 40
 
 # Global route
