@@ -217,7 +217,16 @@ The window is clock-gated in groups of four entries, and the event counters and 
 Floorplan
 ---------
 
-The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 144 um by 216 um at 3:2. The first placement of the full RTL (run P1 in the runs table) already reached 49.5% with that outline before the clock tree, so the trial outline is sized from a projected 10,700 um2 of routed cells instead: a core of about 157.5 um by 236.5 um. The outline is fixed at RTL freeze from the first routed run.
+The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 144 um by 216 um at 3:2. The first placement of the full RTL at depth 256 (run P1 in the runs table) already reached 49.5% with that outline before the clock tree, so the trial outline was sized from a projected 10,700 um2 of routed cells. At depth 192 the placed cells take about 7,700 um2 (run P11), and the clock tree, the hold buffers on the shift paths and the SRAM inputs, and setup repair after the tree are expected to add about 1,100 um2. The outline is therefore sized from 8,800 um2 of routed cells:
+
+==================  ========================  ============
+Outline             Size                      Area
+==================  ========================  ============
+core                148.932 um x 223.560 um   33,295 um2
+die                 153.252 um x 227.880 um   34,923 um2
+==================  ========================  ============
+
+The core margin is 2.16 um on every side. The outline is fixed at RTL freeze from the first routed run.
 
 ============================  ==============================================================
 Region                        Contents
