@@ -140,10 +140,12 @@ dict for {name entry} $macro_gates {
     report_line [format "macro clock gate %s on %s, %.1f um away" $name [[[$best findITerm A] getNet] getName] [microns $best_distance]]
 }
 
-# Give the trunk a wide rule
-# A trunk net drives only clock buffers. Its wires are twice the minimum
-# width, and spaced at 72 nm, which is what the kit asks of wires that wide
-# and more than twice the minimum spacing.
+# Give the trunk a spacing rule
+# A trunk net drives only clock buffers. Its wires keep the minimum width
+# and are spaced at 72 nm, more than twice the minimum spacing. A double
+# width is not used, because the kit's width tables allow only 24 nm and
+# 120 nm on M4 and M5 (32 nm and 160 nm on M6 and M7), and detailed routing
+# of run F2 found 1,298 width violations on the trunk at 48 and 64 nm.
 create_ndr -name clock_trunk -width $::env(CTS_NDR_WIDTH) -spacing $::env(CTS_NDR_SPACING)
 set trunk_nets 0
 foreach net [$block getNets] {
