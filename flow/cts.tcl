@@ -31,7 +31,9 @@ set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 # delay them to match the gated register branches. The gate and the macro
 # pin are taken off, and the gate goes back on the register tree afterwards.
 # The gate is also made stronger, because a 25 fF clock pin is too much for
-# the one that synthesis gave it.
+# the one that synthesis gave it. ICGx4 still gave over 100 ps of slew
+# there at the slow corner, so the gate is the 8x cell, whose IQ output
+# stays open.
 set macro_gates {}
 set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
 foreach inst [$block getInsts] {
@@ -65,72 +67,227 @@ report_line [format "macro clock gates taken off the tree: %d" [dict size $macro
 
 # Build the tree
 # Each gated net gets its own tree, and the builder balances the gated
-# branches against the free ones with delay buffers.
+# branches against the free ones with delay buffers. The builder counts the
+# clock gates as macros, and puts them on a tree of their own with its own
+# clustering.
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
     -apply_ndr none \
+    -repair_clock_nets \
     -dont_use_dummy_load
 
-# Buffer the wire from each clock pin to its root
-# The clock pins sit on the south edge. Unbuffered, the port's driver saw
-# 145 ps of slew at the root buffer in the trial.
-repair_clock_nets -max_wire_length $::env(CTS_ROOT_WIRE_LENGTH)
+# Buffer the wire from each clock pin to its roots
+# repair_clock_nets would buffer every clock net over the length limit, inner
+# tree nets too, after the builder has balanced the tree. Its weak buffers
+# made some leaves over 100 ps late, so the tree builder repairs its own long
+# wires before it balances, and only the port wire gets a chain here. Every
+# sink shares the chain, so it adds latency and no skew.
+set port_buffer_length [dbu $::env(CTS_ROOT_WIRE_LENGTH)]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+    set port [$bterm getName]
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set load_x 0.0
+    set load_y 0.0
+    set loads [llength [$net getITerms]]
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set load_x [expr {$load_x + $x / double($loads)}]
+        set load_y [expr {$load_y + $y / double($loads)}]
+    }
+    set length [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
+    set count [expr {int($length / $port_buffer_length)}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set x [microns [expr {round($port_x + $fraction * ($load_x - $port_x))}]]
+        set y [microns [expr {round($port_y + $fraction * ($load_y - $port_y))}]]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(CTS_PORT_BUFFER) \
+            -location [list $x $y] -buffer_name clock_port_buffer_${port}_$index
+        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+    }
+    report_line [format "clock port %s: %d loads %.1f um away, %d buffers" $port $loads [microns $length] $count]
+}
+
+# Time the tree before the SRAM clocks go back
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
+estimate_parasitics -placement
+set register_mean [register_mean_latency clk_core slow]
+report_line [format "register mean latency clk_core slow %.1f ps" $register_mean]
 
 # Hang the SRAM clock gates on the register tree
-# Each gate takes the input of the nearest leaf buffer below the net that
-# clocked it before, one buffer ahead of the registers, which makes up for
-# the gate's own delay. The search climbs through tree buffers only, so that
-# no gate lands behind another clock gate.
-proc tree_root {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return ""
+# Each gate takes the tree net, within reach of the gate and below the net
+# that clocked it before, whose arrival plus the gate's own delay to its
+# macro pin comes nearest to the register mean. A gate never lands behind
+# another clock gate. The gate delay is guessed for the first choice, then
+# measured and the choice made again, twice.
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set driver_pin [string map {\\ ""} "[[$driver getInst] getName]/Y"]
+    lassign [[$driver getInst] getLocation] x y
+    lappend tree_nets [list $net [tree_root $net] $x $y [clock_latency $driver_pin slow]]
 }
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    foreach iterm [$output getITerms] {
-        if {[[$iterm getInst] findITerm QN] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend leaves $inst
-            break
+proc best_tree_net {gate root target} {
+    lassign [$gate getLocation] gate_x gate_y
+    set reach [dbu $::env(CTS_GATE_REACH)]
+    set best ""
+    foreach pass {near any} {
+        foreach entry $::tree_nets {
+            lassign $entry net net_root x y arrival
+            if {$net_root ne $root} continue
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$pass eq "near" && $distance > $reach} continue
+            set error [expr {abs($arrival - $target)}]
+            if {$pass eq "any"} {
+                set error [expr {$error + [microns $distance]}]
+            }
+            if {$best eq "" || $error < [lindex $best 1]} {
+                set best [list $entry $error $distance]
+            }
         }
+        if {$best ne ""} break
+    }
+    return $best
+}
+set gate_delay {}
+dict for {name entry} $macro_gates {
+    dict set gate_delay $name $::env(CTS_GATE_DELAY)
+}
+foreach pass {guess measured final} {
+    dict for {name entry} $macro_gates {
+        lassign $entry gate clock_net pins
+        set best [best_tree_net $gate [tree_root $clock_net] [expr {$register_mean - [dict get $gate_delay $name]}]]
+        if {$best eq ""} {
+            error "no tree net below [$clock_net getName] for the macro clock gate $name"
+        }
+        set tree_net [lindex $best 0 0]
+        set clock_iterm [$gate findITerm CLK]
+        if {[$clock_iterm getNet] ne "NULL"} {
+            $clock_iterm disconnect
+        }
+        $clock_iterm connect $tree_net
+        if {$pass eq "guess"} {
+            foreach {iterm net} $pins {
+                $iterm connect $net
+            }
+        }
+        dict set chosen $name [list $best]
+    }
+    estimate_parasitics -placement
+    dict for {name entry} $macro_gates {
+        lassign $entry gate clock_net pins
+        lassign [lindex [dict get $chosen $name] 0] best_entry error distance
+        set macro_pin [string map {\\ ""} "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"]
+        set latency [clock_latency $macro_pin slow]
+        dict set gate_delay $name [expr {$latency - [lindex $best_entry 4]}]
+        dict lappend tried $name [list [expr {abs($latency - $register_mean)}] [lindex $best_entry 0]]
+        report_line [format "macro clock gate %s (%s) on %s, %.1f um away, %s %.1f ps, %+.1f ps from the register mean" \
+            $name $pass [[lindex $best_entry 0] getName] [microns $distance] $macro_pin $latency [expr {$latency - $register_mean}]]
     }
 }
+
+# Keep the best net that each gate was tried on
+# A new choice moves the gate's wire, so its measured delay changes, and
+# the last pass is not always the best.
 dict for {name entry} $macro_gates {
     lassign $entry gate clock_net pins
-    set root [$clock_net getName]
-    lassign [$gate getLocation] gate_x gate_y
+    set best_net [lindex [lsort -real -index 0 [dict get $tried $name]] 0 1]
+    set clock_iterm [$gate findITerm CLK]
+    if {[$clock_iterm getNet] ne $best_net} {
+        $clock_iterm disconnect
+        $clock_iterm connect $best_net
+    }
+}
+estimate_parasitics -placement
+dict for {name entry} $macro_gates {
+    lassign $entry gate clock_net pins
+    set macro_pin [string map {\\ ""} "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"]
+    set latency [clock_latency $macro_pin slow]
+    report_line [format "macro clock gate %s kept on %s, %s %.1f ps, %+.1f ps from the register mean" \
+        $name [[[$gate findITerm CLK] getNet] getName] $macro_pin $latency [expr {$latency - $register_mean}]]
+}
+
+# Move port registers to leaves near the register mean
+# Port budgets count from the mean, so a port register that the tree clocks
+# early or late spends budget. Each one that is further off than the
+# tolerance is moved to the nearest leaf net of its own gated tree whose
+# registers come out within half the tolerance of the mean.
+set register_mean [register_mean_latency clk_core slow]
+set register_latency {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    if {[dict exists $corners slow]} {
+        dict set register_latency [get_full_name [$pin instance]] [expr {[dict get $corners slow] * 1e12}]
+    }
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set values {}
+    foreach iterm [$net getITerms] {
+        set name [string map {\\ ""} [[$iterm getInst] getName]]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $register_latency $name]} {
+            lappend values [dict get $register_latency $name]
+        }
+    }
+    if {![llength $values]} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaf_nets [list $net [tree_root $net] $x $y [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+set port_cells [port_registers]
+set port_insts {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $port_cells $name]} {
+        dict set port_insts $name $inst
+    }
+}
+set tolerance $::env(CTS_PORT_TOLERANCE)
+set moved 0
+set stranded 0
+dict for {name inst} $port_insts {
+    if {![dict exists $register_latency $name]} continue
+    set latency [dict get $register_latency $name]
+    if {abs($latency - $register_mean) <= $tolerance} continue
+    set clock_iterm [$inst findITerm CLK]
+    set root [tree_root [$clock_iterm getNet]]
+    lassign [$inst getLocation] inst_x inst_y
     set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        if {[tree_root [[$leaf findITerm A] getNet]] ne $root} continue
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    foreach entry $leaf_nets {
+        lassign $entry net net_root x y leaf_latency
+        if {$net_root ne $root || abs($leaf_latency - $register_mean) > $tolerance / 2.0} continue
+        set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance $leaf_latency]
         }
     }
     if {$best eq ""} {
-        error "no leaf buffer below $root for the macro clock gate $name"
+        incr stranded
+        report_line [format "port register %s at %.1f ps has no leaf near the mean below %s" $name $latency $root]
+        continue
     }
-    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
-    foreach {iterm net} $pins {
-        $iterm connect $net
-    }
-    report_line [format "macro clock gate %s on %s, %.1f um away" $name [[[$best findITerm A] getNet] getName] [microns $best_distance]]
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 0]
+    incr moved
+    report_line [format "port register %s moved from %.1f ps to %s (%.1f ps), %.1f um away" \
+        $name $latency [[lindex $best 0] getName] [lindex $best 2] [microns [lindex $best 1]]]
 }
+report_line [format "port registers moved: %d, left without a leaf: %d" $moved $stranded]
 
 # Give the trunk a wide rule
 # A trunk net drives only clock buffers. Its wires are twice the minimum
@@ -166,6 +323,7 @@ estimate_parasitics -placement
 report_slack "tree"
 report_latency "tree"
 report_macro_latency "tree"
+report_branches "tree" clk_core slow
 report_clock_skew -setup
 report_checks -path_delay min -format full_clock_expanded
 report_checks -path_delay max -format full_clock_expanded
@@ -178,6 +336,7 @@ report_checks -path_delay max -format full_clock_expanded
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
     -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
+report_slack "setup repair"
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -allow_setup_violations \
     -max_utilization $::env(CTS_MAX_UTILIZATION)
 report_slack "func repair"

@@ -117,3 +117,31 @@ proc report_limits {label} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     report_check_types -max_slew -max_capacitance -violators
 }
+
+# Clock latency at one pin at one corner, in ps
+# The latency is taken midway between early and late, as for the registers.
+proc clock_latency {pin_name corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        if {[dict exists $corners $corner]} {
+            return [expr {[dict get $corners $corner] * 1e12}]
+        }
+    }
+    error "no clock arrives at $pin_name at the $corner corner"
+}
+
+# Mean register latency of one clock at one corner, in ps
+proc register_mean_latency {clock corner} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set values {}
+    dict for {pin corners} [dict get $latencies $clock] {
+        if {[dict exists $corners $corner]} {
+            lappend values [expr {[dict get $corners $corner] * 1e12}]
+        }
+    }
+    if {![llength $values]} {
+        error "no register latency for $clock at the $corner corner"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
