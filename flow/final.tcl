@@ -75,16 +75,6 @@ report_line [format "macro area um2       %.1f" $macro_area]
 report_line [format "fill area um2        %.1f" $fill_area]
 report_line [format "utilization percent  %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
-# Report the wire length by layer
-set wire_length 0.0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set wire_length [expr {$wire_length + [microns [$wire getLength]]}]
-}
-report_line [format "signal wire um       %.0f" $wire_length]
-
 close $report_file
 
 # Write the outlines for the picture
