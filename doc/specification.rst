@@ -247,7 +247,18 @@ Power grid
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical. M1 and M2 rails follow the cell rows. Straps run on M5 and M6 at a 5.4 um pitch (0.12 um and 0.288 um wide), on M7 at 10.8 um (0.544 um), and on M8 and M9 at 21.6 um (1.6 um), and the M9 straps are the block's supply pins. Both macro kinds bring VDD and VSS as M4 stripes across their width, so each macro gets its own M5 straps at a 2.7 um pitch, which cross every stripe and meet the core's M6 straps. The via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than the tool's default, because the default breaks the kit's via spacing rules.
 
-The drop limit is 3% of the supply on each rail, 21 mV at TT. The requirements charge 2.5 mW to each filter macro and 1.2 mW to each replay macro, 14.8 mW in all, most of it in the east column. The macros' Liberty already counts their clock energy, so each macro's Liberty power on the sustained workload is compared with its stated figure, and ``power.macro_mw`` adds only the shortfall. The block is fed from M9 at bump sites on a 40 um pitch for each rail, never from every strap. Feed points, the measured drop and the comparison of macro power are open until the first full sign-off run.
+The drop limit is 3% of the supply on each rail, 21 mV at TT. The requirements charge 2.5 mW to each filter macro and 1.2 mW to each replay macro, 14.8 mW in all, most of it in the east column. The macros' Liberty already counts their clock energy, so each macro's Liberty power on the sustained workload is compared with its stated figure, and ``power.macro_mw`` adds only the shortfall. The block is fed from M9 at bump sites on a 40 um pitch for each rail, the two rails offset by half a pitch, never from every strap. On the depth-192 outline that gives 24 VDD and 15 VSS feed points.
+
+On the sustained workload at TT (run F2), the macros' Liberty gives the following, and ``power.macro_mw`` adds the shortfall to each instance:
+
+==================  ============  ==============  =========
+Macro               Liberty       Stated          Added
+==================  ============  ==============  =========
+fakeram7_64x256     2.11 mW       2.5 mW          0.39 mW
+fakeregfile_64x64   1.09 mW       1.2 mW          0.11 mW
+==================  ============  ==============  =========
+
+The whole block drew 26.5 mW in that run, and the static drop was 1.20% on VDD and 1.23% on VSS, before the addition. These figures rest on the macros' typical-only Liberty and are estimates.
 
 Budgets
 -------

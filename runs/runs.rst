@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for, with ideal clocks and estimated wires (placement only). Hold, overflow and DRC are not reached yet.
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +174,27 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 
      - 
      - `first-route-trial.rst`
+   * - F2
+     - GDS and full sign-off
+     - -241
+     - -94.8
+     - -8.6 (FF)
+     - 0
+     - 200
+     - 148.9 x 223.6
+     - 75,601
+     - 8,362
+     - 46.97%
+     - `first-routed.rst`
+   * - F3
+     - global route (detailed route running)
+     - -108
+     - -0.86
+     - 2.6 (FF)
+     - 0
+     - not run
+     - 148.9 x 223.6
+     - 
+     - 
+     - 
+     - `first-routed.rst`

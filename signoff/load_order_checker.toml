@@ -76,6 +76,12 @@ reason = "the read word loads at the edge that raises the core acknowledge and i
 # from the power grid database, and must be written again if the outline moves.
 [power]
 workload = "test=workload"
+
+# Add only what the macros' Liberty falls short of the stated bank power
+# Run F2 gave 2.11 mW for each filter macro against 2.5 mW, and 1.09 mW for
+# each replay macro against 1.2 mW, on the sustained workload at TT.
+macro_mw.fakeram7_64x256 = 0.39
+macro_mw.fakeregfile_64x64 = 0.11
 sources.VDD = [
   ["M9", 8.16, 12.16], ["M9", 51.36, 12.16], ["M9", 94.56, 12.16], ["M9", 137.76, 12.16],
   ["M9", 8.16, 52.16], ["M9", 51.36, 52.16], ["M9", 94.56, 52.16], ["M9", 137.76, 52.16],
