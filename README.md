@@ -6,7 +6,7 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 ## Status
 
-The design is not signed off. The first full pass has run: run F2 took commit `b356191` from synthesis to a routed database and GDS (with the two hand changes that its record names), and `make signoff`'s steps ran on it. `signoff` gave SIGNOFF FAIL with 22 checks passed and routing, drc, lvs, slack, clocks, electrical and record failed; every miss is in `signoff/pending` with its figure, and the recorded figures are in `runs/signoff.csv`. The clock tree has since been rebuilt by latency (commit `b7c8de2`), which run F3 took to -108 ps at global route; F3 is not yet routed or signed off. Rev B has not started.
+The design is not signed off. The first full pass has run: run F2 took commit `b356191` from synthesis to a routed database and GDS (with the two hand changes that its record names), and `make -o gds signoff` ran every sign-off step on it. That was not yet a rebuild from a clean checkout, because F2's flow stages were run one by one with those changes. `signoff` gave SIGNOFF FAIL with 22 checks passed and routing, drc, lvs, slack, clocks, electrical and record failed; every miss is in `signoff/pending` with its figure, and the recorded figures are in `runs/signoff.csv`. The clock tree has since been rebuilt by latency (commit `b7c8de2`), which run F3 took to -108 ps at global route; F3 is not yet routed or signed off. Rev B has not started.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -21,7 +21,7 @@ The design is not signed off. The first full pass has run: run F2 took commit `b
 | `clk_core` setup at SS, 5% OCV | slack 0 | -241 ps (F2); -108 ps at global route (F3) | F2 sign-off, F3 report | open |
 | Hold at FF | slack 0 | -1.2 ps (F2) | F2 sign-off | open |
 | Port registers near the mean arrival | within 55.6 ps | 96.4 ps (F2); 26.5 ps at global route (F3) | F2 sign-off, F3 report | open |
-| Clock-pin slew at TT | 60 ps | 33.5 ps | F2 sign-off | met |
+| Clock slew at TT | 60 ps | 33.5 ps at the register clock pins (`signoff`); 109.9 ps at the SRAM clock gates' clock pins, 22 tree pins over (`scripts/clock_slew.py`) | F2 | open |
 | Routing and DRC | clean | 200 routing violations, 6 DRC markers, 16 LVS shorts | F2 sign-off | open |
 | Static IR drop | 3% per rail | 1.20% VDD, 1.23% VSS | F2 sign-off | met |
 | Utilization | 48% routed | 46.97% (band 46 to 50%) | `scripts/check_floorplan.py` on F2 | met |
