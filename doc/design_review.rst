@@ -44,7 +44,7 @@ First round
      - An outline sized from synthesis area leaves the routed design above 48%.
      - serious
      - The outline is sized from the projected routed cell area and fixed at RTL freeze from the first routed run.
-     - floorplan check on the placed trial; run F2 routed at 46.97% of the 148.932 x 223.560 um core (final report, cells, taps and macros over the core)
+     - floorplan check on the placed trial; the routed floorplan check gives 46.75% in run F3 (46.97% in F2) of the 148.932 x 223.560 um core, cells, taps and macros over the core
    * - DR-7
      - A 9-bit youngest number makes retired ways look busy again, giving 4 to 7% full-set events.
      - moderate

@@ -71,15 +71,53 @@ Diagnosis. The tree was the cause of most of the setup loss. ``repair_clock_nets
 
 Fix (commit ``b7c8de2``). The tree builder now repairs its own wires before it balances, the clock port wire gets one BUFx12 chain, the other clock gates are clustered over 30 um, each SRAM clock gate (ICGx8DC) is hung on the tree net whose measured latency puts its macro pin nearest the register mean, and port registers more than 25 ps off the mean move to a leaf of the right latency. On F2's stitched database that tree gives -113 ps after its own repair and port registers within 22.6 ps of the mean.
 
-Run F3 is commit ``687230a`` from synthesis, with that tree and the minimum-width trunk rule. Its global route, from the stage report:
+Run F3
+------
+
+Run F3 is commit ``0f2dedc`` from synthesis (its stages up to detailed routing are those of ``687230a``), with the latency-balanced tree and the minimum-width trunk rule, at 7 threads. No change was made by hand. Detailed routing went 37,022, 8,053, 7,157, 177, 1, 1 and 0 violations in seven iterations (51 minutes, 13.1 GB peak), so the router's own check is clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS worst (ps)
+     - Setup SS total (ns)
+     - Hold FF worst (ps)
+     - Port registers from the mean, SS (ps)
+   * - tree, before repair
+     - -241.4
+     - -5.4
+     - 
+     - 22.6
+   * - tree, after repair
+     - -113.1
+     - -0.67
+     - met
+     - 
+   * - global route, after repair
+     - -107.6
+     - -0.86
+     - 2.6
+     - 26.5
+   * - final, extracted
+     - -147.6
+     - -1.8
+     - 2.8
+     - 31.8
+
+Against F2 the tree takes 94 ps off the worst setup path and 93 ns off the total, and puts the port registers inside the limit. The worst path at the final stage now runs from a filter bank's copy of the retire pointer into the squash select's match register (``retire_ptr[0]_reg`` to ``u_squash_select.match_q[178]_reg``), which is RTL structure. The worst clock slew at SS is 75.8 ps, at the clock pin of a replay macro's write clock gate, with 28 clock-tree pins over 60 ps. The routed design has 74,816 cells and 8,288 um2 of cells, 46.75% of the core.
+
+Sign-off of F3
+--------------
+
+``make -o gds signoff`` ran every step on F3's database and GDS. ``signoff``'s own lines:
 
 ::
 
-    groute       setup slow worst   -107.6 ps  total      -863.5 ps
-    groute       hold  fast worst      2.6 ps  total         0.0 ps
-    groute       latency clk_core slow min  314.3 mean  352.0 max  387.6 ps, 6531 registers, 233 on ports within 26.5 ps of the mean
-    groute       clock slew worst 89.9 ps at clkbuf_leaf_4_clk_core/A, 60 of 8352 clock pins over 60 ps
+    OPEN  slack        fail setup/func/SS: -0.14755 ns (at least 0), gen_bank[0].u_filter_bank.retire_ptr[0]_reg/QN to u_squash_select.match_q[178]_reg/D; 52 of 14682 endpoints miss, by 1.758 ns in all
+    OPEN  electrical   fail slew/func/SS: 64 pins over; worst _087079_/B 0.3966 ns (at most 0.32)
+    PASS  ir           drop/VDD 1.1974 % (at most 3); drop/VSS 1.421 % (at most 3)
+    PASS  clocks       port_skew/func/SS/clk_core: 0.031764 ns (at most 0.05555); slew/func/TT 33.269 ps (at most 60)
+    SIGNOFF FAIL load_order_checker (not signed off): 22 passed; failed: routing, drc, lvs, clocks; open: slack, electrical, record
 
-That is at SS; sign-off judges clock slew at TT. F3's detailed route was still running when this record was written, and F3 has no sign-off figures.
-
-Not checked in this record: the sign-off figures, which are in ``signoff.csv`` and the run's own record in the runs table.
+Routing, DRC, LVS and clocks failed only on rows of the open list that F2 had needed and under which nothing failed in F3; the rows are removed. The project's scripts: the scan shift simulation passes on all 9 chains, the four-state simulation passes, the floorplan check passes (46.75% utilization, aspect 1.501, SLVT 2.6%), and the clock slew script fails with 7 clock-tree pins over 60 ps at TT (worst 67.9 ps at ``clkbuf_leaf_4_clk_core/A``). The figures are in ``signoff.csv``, written by ``scripts/signoff_table.py`` from this run.

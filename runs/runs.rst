@@ -187,14 +187,14 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 46.97%
      - `first-routed.rst`
    * - F3
-     - global route (detailed route running)
-     - -108
-     - -0.86
-     - 2.6 (FF)
+     - GDS and full sign-off
+     - -148
+     - -1.8
+     - 2.8 (FF)
      - 0
-     - not run
+     - 0
      - 148.9 x 223.6
-     - 
-     - 
-     - 
+     - 74,816
+     - 8,288
+     - 46.75%
      - `first-routed.rst`
