@@ -44,6 +44,13 @@ The rev B sign-off configuration lists rev B's port entries ahead of the locked 
    * - in a file that includes the locked limits itself
      - passed
 
+The probe was repeated later with ``signoff`` 1.6d on B2's rev B database, with the committed rev B configuration and only its functional mode switched to rev A's constraints (``budget_rev`` = A). The ``sdc`` check passed again (21 of 21 items, 660 s), and the constraints that it read hold 500 ps on the snoop inputs:
+
+::
+
+    PASS  sdc          21 of 21 items passed, 660 s
+    set_input_delay 0.500000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {flush_mask[16]_reg/CLK}] [get_ports {snoop_l2_line[0]}]
+
 The same check fails on constraints below the locked limits (a copy with 600 ps for the LSU ports failed ``input_delay/func`` and ``output_delay/func``), so it runs, but it holds rev B only to rev A's budgets. The item stands in ``signoff/pending`` as a tool fault, and ``scripts/check_port_budgets.py`` reads the constraints that ``signoff`` timed in the rev B run and fails below 722 ps and 556 ps, as it does on rev A's. The ``slack`` check of the rev B run times the design against the constraints as read, 722 ps and 556 ps.
 
 Run B1
