@@ -135,7 +135,7 @@ Run B2 is ``make revb-gds`` and ``make signoff SIGNOFF_RECORD=--record`` at comm
     hold cells swapped: 9
     revb_margin_apply: 9 cells swapped, 76375 of 76375 routed nets keep their wires
 
-The stage's hold figures for the two cells of one path (24.0 ps, then 35.0 ps after the second swap) do not agree with each other, so they are read as approximate. ``signoff``'s hold check is what holds these paths, and it passed with the same worst hold slack as before. The routed-database stage then found nothing to swap.
+The stage's hold figure for a cell is the worst hold path through its input pin, so the two cells of one path need not agree. ``hold28507`` sits right behind ``lsu_ld_slot[30]``, and its worst hold path ends at the slot's port register ``accept_slot[30]_reg`` (24.0 ps at FF on the rev B database), while ``hold28508`` drives only lane 3's error flag (35.0 ps). ``signoff``'s hold check passed with the same worst hold slack as before. The routed-database stage then found nothing to swap.
 
 .. list-table::
    :header-rows: 1
