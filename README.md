@@ -6,11 +6,11 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 ## Status
 
-Rev A and rev B both pass sign-off. Run B2, at commit `b162b19`, ran `make signoff SIGNOFF_RECORD=--record` in the clone of run F5, whose rev A stages were all up to date by their stamps: `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF, and every script of the project passed for both. Rev A's database is that of run F5 (synthesis to detailed routing at commit `f67ba70`, the routed-database stage, fill and GDS at `c6dc832`), and rev B is the ECO on it (`runs/revb.rst`). The figures below come from B2: `signoff`'s in `runs/signoff.csv` and the project's scripts' in `runs/project-checks.csv`. The rev A figures are those of F5, F6 and B1 again, and run B1 had passed rev B before the margin stage, with 0.2 ps of setup. The runs before are recorded in `runs/`.
+Rev A and rev B both pass sign-off. Run B2, at commit `b162b19`, ran `make signoff SIGNOFF_RECORD=--record` in the clone of run F5, whose rev A stages were all up to date by their stamps: `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF, and every script of the project passed for both. Rev A's database is that of run F5 (synthesis to detailed routing at commit `f67ba70`, the routed-database stage, fill and GDS at `c6dc832`), and rev B is the ECO on it (`runs/revb.rst`). The figures below come from B2, and `signoff`'s are in `runs/signoff.csv`. The rev A figures are those of F5, F6 and B1 again, and run B1 had passed rev B before the margin stage, with 0.2 ps of setup. The runs before are recorded in `runs/`.
 
-Run C1 then rebuilt both revisions from a fresh clone of commit `2e1f0c3` with an empty build folder, at 8 threads, through `make signoff` and the views. Its final DEFs and netlists are identical to B2's, its GDS differ only in their date fields, and `signoff` passed both revisions again with its record check against `runs/signoff.csv` (`runs/rebuild.rst`). So every figure below is also that of commit `2e1f0c3`, and `runs/project-checks.csv` is now C1's.
+Run C1 then rebuilt both revisions from a fresh clone of commit `2e1f0c3` with an empty build folder, at 8 threads, through `make signoff` and the views. Its final DEFs and netlists are identical to B2's, its GDS differ only in their date fields, and `signoff` passed both revisions again with its record check against `runs/signoff.csv` (`runs/rebuild.rst`). So every figure below is also that of commit `2e1f0c3`. The project's scripts' figures in `runs/project-checks.csv` are C1's, the same as B2's.
 
-One rev B item rests on an own check: `signoff` 1.6d holds the rev B constraints to the locked rev A port budgets, not to the rev B configuration's tighter entries, so `scripts/check_port_budgets.py` holds the constraints that `signoff` timed to 722 ps and 556 ps. It stands in `signoff/pending` as a fault of the tool.
+One rev B item rests on an own check: `signoff` 1.6d holds the rev B constraints to the locked rev A port budgets, not to the rev B configuration's tighter entries, so `scripts/check_port_budgets.py` holds the constraints that `signoff` timed to 722 ps and 556 ps. It stands in `signoff/pending` as a fault of the tool, seen in four arrangements of the rev B configuration and again with the committed one on run B2's database (`runs/revb.rst`).
 
 | Target | Required | Rev A (runs F5, F6, B1, B2) | Rev B (run B2) | State |
 |---|---|---|---|---|
