@@ -8,10 +8,7 @@ read_corner_liberty
 set block [ord::get_db_block]
 set report_file [open $out/11_margin.rpt w]
 
-# Read the functional constraints at rev B's budgets
-set ::clock_tree_built 1
-set ::budget_rev B
-read_sdc $::env(PLACE_SDC)
+# Bar cells as the routed-database stage does
 set_dont_use $::env(ECO_DONT_USE)
 
 # Annotate the extracted wires
@@ -24,6 +21,13 @@ proc annotate {} {
     read_spef -corner fast $::out/11_margin.spef
 }
 annotate
+
+# Read the functional constraints at rev B's budgets
+# They are read on the extracted wires, so that the port budgets count from
+# the reference register that sign-off picks.
+set ::clock_tree_built 1
+set ::budget_rev B
+read_sdc $::env(PLACE_SDC)
 
 # Hold slack of the paths through one pin, worst of both corners
 proc hold_through {pin} {
@@ -38,10 +42,9 @@ proc hold_through {pin} {
 }
 
 # Swap hold cells on the setup paths under the margin
-# Hold repair put RVT delay cells on input paths whose setup slack the flow
-# reads about 9 ps better than sign-off does: run B1 signed off rev B with
-# 0.2 ps on lsu_ld_slot[30], through two HB4xp67 cells of 104 and 111 ps at
-# SS and 43 ps of hold slack at FF. A hold cell one step faster keeps its
+# Hold repair put RVT delay cells on the LSU input paths: run B1 signed off
+# rev B with 0.2 ps on lsu_ld_slot[30], through two HB4xp67 cells of 104 and
+# 111 ps at SS and 43 ps of hold slack at FF. A hold cell one step faster keeps its
 # size and pins, so the wires stay, and it is kept only where hold keeps
 # its floor at both corners.
 global_route -start_incremental

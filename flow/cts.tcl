@@ -364,10 +364,12 @@ detailed_placement
 
 # Read the constraints again with the tree built
 # The port budgets now count from the mean arrival that the tree gives.
+# The wires are estimated first, because at_mean_arrival picks its reference
+# register when the constraints are read, from the delays of that moment.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
-estimate_parasitics -placement
 report_slack "tree"
 report_latency "tree"
 report_macro_latency "tree"

@@ -8,11 +8,7 @@ read_corner_liberty
 set block [ord::get_db_block]
 set report_file [open $out/12_eco.rpt w]
 
-# Read the functional constraints with the tree built
-set ::clock_tree_built 1
-set ::budget_rev $::env(PLACE_BUDGET_REV)
-read_sdc $::env(PLACE_SDC)
-set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
+# Bar cells and set the kit's wire values
 set_dont_use $::env(ECO_DONT_USE)
 source $::env(KIT_RC)
 
@@ -29,6 +25,16 @@ proc annotate {} {
     read_spef -corner fast $::out/12_eco.spef
 }
 annotate
+
+# Read the functional constraints with the tree built
+# They are read on the extracted wires, because at_mean_arrival picks its
+# reference register from the clock delays of that moment. Read before the
+# parasitics, it took a register 9.3 ps earlier at SS than sign-off did on
+# the rev B database of run C1, and every port path read 9.3 ps off.
+set ::clock_tree_built 1
+set ::budget_rev $::env(PLACE_BUDGET_REV)
+read_sdc $::env(PLACE_SDC)
+set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 report_slack "routed"
 report_limits "routed"
 

@@ -20,11 +20,6 @@ write_db $out/13_final.odb
 write_def $out/13_final.def
 write_verilog -remove_cells $::env(FINAL_NETLIST_SKIP) $out/13_final.v
 
-# Read the functional constraints with the tree built
-set ::clock_tree_built 1
-set ::budget_rev $::env(PLACE_BUDGET_REV)
-read_sdc $::env(PLACE_SDC)
-
 # Extract and annotate each corner
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics, but each reads them for itself.
@@ -32,6 +27,13 @@ extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
 write_spef $out/13_final.spef
 read_spef -corner slow $out/13_final.spef
 read_spef -corner fast $out/13_final.spef
+
+# Read the functional constraints with the tree built
+# They are read on the extracted wires, as sign-off reads them, because
+# at_mean_arrival picks its reference register from the delays of that moment.
+set ::clock_tree_built 1
+set ::budget_rev $::env(PLACE_BUDGET_REV)
+read_sdc $::env(PLACE_SDC)
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 
 # Report timing on the extracted parasitics

@@ -8,11 +8,7 @@ read_corner_liberty
 set block [ord::get_db_block]
 set report_file [open $out/10_groute.rpt w]
 
-# Read the functional constraints with the tree built
-set ::clock_tree_built 1
-set ::budget_rev $::env(PLACE_BUDGET_REV)
-read_sdc $::env(PLACE_SDC)
-set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
+# Estimate wires with the kit's layer values
 source $::env(KIT_RC)
 
 # Set the layers and their adjustments
@@ -27,6 +23,15 @@ foreach {layer adjustment} $::env(GROUTE_LAYER_ADJUSTMENTS) {
 # Route
 global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) \
     -congestion_report_file $out/10_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Read the functional constraints with the tree built
+# They are read on the global routes, because at_mean_arrival picks its
+# reference register from the clock delays of that moment.
+set ::clock_tree_built 1
+set ::budget_rev $::env(PLACE_BUDGET_REV)
+read_sdc $::env(PLACE_SDC)
+set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 
 # Repair on the global routes
 # The routed wires are longer than the placement estimate, which left 974
@@ -35,7 +40,6 @@ global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) \
 # Slew is repaired with a margin, because the extracted wires of run F3 came
 # out longer than the global routes and left 64 pins over the limit at SS.
 # Hold repair may not break setup, as in the tree stage.
-estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
