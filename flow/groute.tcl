@@ -45,6 +45,12 @@ repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
     -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+
+# Repair slew again after the timing repair
+# Its flavor swaps and hold buffers load some nets further. In run F7 a
+# register drove 240 um to 11 loads at 369 ps after them, and the routed
+# database can only swap a driver's flavor, which a register may not take.
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out/10_groute_congestion_repair.rpt
