@@ -45,15 +45,28 @@ repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
     -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
-
-# Repair slew again after the timing repair
-# Its flavor swaps and hold buffers load some nets further. In run F7 a
-# register drove 240 um to 11 loads at 369 ps after them, and the routed
-# database can only swap a driver's flavor, which a register may not take.
-repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out/10_groute_congestion_repair.rpt
+
+# Repair slew on the nets that the repair routed again
+# The incremental route gives the nets that repair touched new routes, which
+# the repair never saw. In run F7 one of them, a register's net of 240 um to
+# 11 loads, came out at 369 ps against the 320 ps limit at SS. The
+# routed-database stage can only give a driver a faster flavor, which it
+# never gives a register, so each round buffers such nets and routes them again.
+estimate_parasitics -global_routing
+for {set round 1} {$round <= $::env(GROUTE_SLEW_ROUNDS)} {incr round} {
+    set over [sta::max_slew_violation_count]
+    report_line [format "slew round %d: %d pins over the limit" $round $over]
+    if {!$over} break
+    global_route -start_incremental
+    repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 write_guides $out/10_groute.guide
 
 # Check antennas
