@@ -303,7 +303,7 @@ The ECO runs these steps, each on the database of the one before:
 1. Move the snoop pins and take the wires off their 96 nets (``eco/revb_pins.py``).
 2. Route those nets globally in a session of their own that writes no database, and copy their new guides into the database with the moved pins. Every other net keeps its wires and its guides.
 3. Route in detail. The detailed router leaves routed nets alone in its first passes and routes the 96 nets along their guides (``eco/revb_route.tcl``).
-4. Take each hold cell on a setup path with less than 20 ps of slack one flavor faster (RVT to LVT, LVT to SLVT), where hold keeps 15 ps at SS and FF, and apply the swaps without the router, so that every wire stays (``eco/revb_margin.tcl``). The flow reads the LSU input paths about 9 ps better than ``signoff`` does, and hold repair put RVT delay cells on them.
+4. Take each hold cell on a setup path with less than 20 ps of slack one flavor faster (RVT to LVT, LVT to SLVT), where hold keeps 15 ps at SS and FF, and apply the swaps without the router, so that every wire stays (``eco/revb_margin.tcl``). Hold repair puts RVT delay cells on the LSU input paths, whose minimum input delay is 0, and RVT is the slowest flavor.
 5. Repair timing at the rev B budgets by threshold-voltage swaps only, fill, extract and report, with the flow's own routed-database, final and GDS scripts.
 
 Rev B has its own sign-off configuration. It includes the rev B port budgets first, because for each key the first entry that matches binds, and then the locked limits unchanged. Its ``[frozen]`` table holds the ports, the logic, the clock tree, the pins, their edge and order, and the outline to rev A's final database, with the snoop pins left out of the pin items, and holds the M8 and M9 power grid as it is. A goal bounds the cells added, resized or moved at 1,500. The equivalence and RTL checks compare the rev B netlist with rev A's synthesized netlist and with the RTL. The project's own check holds the snoop pins to the east edge, M6, the upper 38.4 um and rev A's order, and every macro to its rev A place and orientation. Note that ``signoff`` 1.6d holds the constraints only to the locked rev A budgets whatever the order of the entries, so a second own check holds the constraints that it timed in rev B to 722 ps and 556 ps. Rev B changes no RTL and no test, so ``eco/`` holds its scripts and no patch.

@@ -51,6 +51,8 @@ The probe was repeated later with ``signoff`` 1.6d on B2's rev B database, with 
     PASS  sdc          21 of 21 items passed, 660 s
     set_input_delay 0.500000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {flush_mask[16]_reg/CLK}] [get_ports {snoop_l2_line[0]}]
 
+A sixth probe repeated the fifth at commit ``9532642`` with the same ``signoff`` 1.6d, on the same database, and the ``sdc`` check passed again (21 of 21 items, 537 s) with 500 ps on the snoop inputs.
+
 The same check fails on constraints below the locked limits (a copy with 600 ps for the LSU ports failed ``input_delay/func`` and ``output_delay/func``), so it runs, but it holds rev B only to rev A's budgets. The item stands in ``signoff/pending`` as a tool fault, and ``scripts/check_port_budgets.py`` reads the constraints that ``signoff`` timed in the rev B run and fails below 722 ps and 556 ps, as it does on rev A's. The ``slack`` check of the rev B run times the design against the constraints as read, 722 ps and 556 ps.
 
 Run B1
@@ -115,14 +117,14 @@ The same run signed off rev A again with the sign-off settings now shared betwee
 
 ``signoff`` counts 209 nets as rerouted. A comparison of the two DEF files found 275 nets whose routing text differs: the 96 snoop nets, and 179 clock nets whose wires differ only in the ``TAPER`` keyword where they meet a pin.
 
-Rev B's worst setup path is not the snoop move: ``lsu_ld_slot[30]`` into the intake lane's error flag keeps 0.2 ps at SS against the 722 ps budget. The ECO did not touch it: the flow's own timing reads it at +9.4 ps on both databases, about 9 ps better than ``signoff`` does, and the routed-database stage, which repairs to a 10 ps margin by its own figures, found no threshold-voltage swap on it. The margin was thin, so run B2 widened it.
+Rev B's worst setup path is not the snoop move: ``lsu_ld_slot[30]`` into the intake lane's error flag keeps 0.2 ps at SS against the 722 ps budget. The ECO did not touch it: the flow's own timing reads it at +9.4 ps on both databases, 9.2 ps better than ``signoff`` does, and the routed-database stage, which repairs to a 10 ps margin by its own figures, found no threshold-voltage swap on it. The margin was thin, so run B2 widened it. The 9 ps came from the order in which the flow's stages read the constraints and the parasitics, which ``port-reference.rst`` traces and commit ``9532642`` fixes.
 
 The picture of the final stage is ``routed-revb.png``, with the snoop pins at the top of the east edge.
 
 Run B2
 ------
 
-Run B1's worst path carries two ``HB4xp67_ASAP7_75t_R`` hold cells (104 ps and 111 ps at SS) on 70 ps of logic, and the flow's timing reads 43 ps of hold slack through them at FF. Hold repair put RVT delay cells on the input paths where the minimum input delay is 0, and RVT is the slowest flavor. Commit ``1a974ef`` added ``eco/revb_margin.tcl``, which runs on the rerouted database before the routed-database stage. It takes each hold cell on a setup path under 20 ps (by the flow's timing, which reads these paths about 9 ps better than ``signoff``) one flavor faster, keeps the swap only where the worst hold slack through the cell stays at 15 ps or more at both corners, and ``eco/revb_margin_apply.py`` applies the swaps to the rerouted database without the router. A first trial on B1's rerouted database crashed OpenSTA (an assertion in ``getProperty``) when it read a path found before a swap, so commit ``b162b19`` collects the candidates first.
+Run B1's worst path carries two ``HB4xp67_ASAP7_75t_R`` hold cells (104 ps and 111 ps at SS) on 70 ps of logic, and the flow's timing reads 43 ps of hold slack through them at FF. Hold repair put RVT delay cells on the input paths where the minimum input delay is 0, and RVT is the slowest flavor. Commit ``1a974ef`` added ``eco/revb_margin.tcl``, which runs on the rerouted database before the routed-database stage. It takes each hold cell on a setup path under 20 ps (by the flow's timing, which then read these paths about 9 ps better than ``signoff``) one flavor faster, keeps the swap only where the worst hold slack through the cell stays at 15 ps or more at both corners, and ``eco/revb_margin_apply.py`` applies the swaps to the rerouted database without the router. A first trial on B1's rerouted database crashed OpenSTA (an assertion in ``getProperty``) when it read a path found before a swap, so commit ``b162b19`` collects the candidates first.
 
 Run B2 is ``make revb-gds`` and ``make signoff SIGNOFF_RECORD=--record`` at commit ``b162b19``, in the same clone. The pin and route stages ran again because their settings changed, and gave B1's routes (the same three passes, 1,078 s). The margin stage swapped 9 hold cells, 8 from RVT to LVT and one from LVT to SLVT, and every wire stayed:
 
