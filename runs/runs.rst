@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it.
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,39 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 8,295
      - 46.77%
      - `rebuild.rst`
+   * - F7
+     - rev A to the final report at ``9532642``, two pins over the slew limit, stopped in rev B's reroute
+     - +10.2
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 148.9 x 223.6
+     - 74,659
+     - 8,288
+     - 46.75%
+     - `port-reference.rst`
+   * - F8
+     - rev A at ``4ed8684`` to GDS and sign-off, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 148.9 x 223.6
+     - 74,662
+     - 8,288
+     - 46.75%
+     - `port-reference.rst`
+   * - B3
+     - rev B on F8 to GDS, sign-off and views, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +3.5 (FF)
+     - 
+     - 102, 0
+     - 148.9 x 223.6
+     - 74,662
+     - 8,288
+     - 46.75%
+     - `port-reference.rst`
