@@ -6,7 +6,7 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 ## Status
 
-Rev A and rev B both pass sign-off. Runs F8 and B3, at commit `4ed8684`, ran `make signoff SIGNOFF_RECORD=--record` and then `make views revb-views` at 8 threads: `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF, and every script of the project passed for both. The figures below come from F8 and B3. `signoff`'s are in `runs/signoff.csv` and the project scripts' in `runs/project-checks.csv`, whose commit column reads `4ed8684-modified` because `signoff --record` had rewritten `runs/signoff.csv` before the table was written.
+Rev A and rev B both pass sign-off. Runs F8 and B3, at commit `4ed8684`, ran `make signoff SIGNOFF_RECORD=--record` and then `make views revb-views` at 8 threads: `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF, and every script of the project passed for both. The figures below come from F8 and B3, and the commits after `4ed8684` change only documents and run records. `signoff`'s are in `runs/signoff.csv` and the project scripts' in `runs/project-checks.csv`, whose commit column reads `4ed8684-modified` because `signoff --record` had rewritten `runs/signoff.csv` before the table was written.
 
 These runs follow two changes to the flow after the tree, with the RTL, the outline and the tree's construction unchanged. Every stage now reads the constraints after its parasitics, so that the port budgets count from the reference register that `signoff` picks, and on rev B's worst LSU input path the flow's slack now lies within 0.3 ps of a slow-corner session in `signoff`'s order, where before it read 9.3 ps better than `signoff`. The global-route stage also buffers the nets that its repair leaves over the slew limit (`runs/port-reference.rst`). F8 and B3 ran in the clone of run C1, whose stages up to scan stitching were built from an empty build folder (`runs/rebuild.rst`), and have not been repeated from a fresh clone. Run C1 had rebuilt the previous signed-off databases (runs F5 and B2) from a fresh clone of commit `2e1f0c3`, identical to them, so `make` was shown to rebuild the flow exactly at 8 threads on this machine.
 
