@@ -22,12 +22,15 @@ signoff-early: place
 # Each step runs even when one before it failed. The table of figures is
 # written from whatever the steps left, and the target fails after it.
 # Rev B's steps follow rev A's, on the ECO database.
+# The commit is read when make starts, before --record rewrites
+# runs/signoff.csv, so that the table names the tree that the run was made from.
 ALL_SIGNOFF_STEPS = $(SIGNOFF_STEPS) $(REVB_SIGNOFF_STEPS)
+SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -modified)
 signoff: gds revb-gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; python3 scripts/ci_steps.py $(ALL_SIGNOFF_STEPS) || status=1; \
 	python3 scripts/signoff_table.py --report $(SIGNOFF_OUT)/full/report.json --report $(SIGNOFF_OUT)/revb/report.json \
-	  --out runs/project-checks.csv \
+	  --out runs/project-checks.csv --commit '$(SIGNOFF_COMMIT)' \
 	  --logs $(foreach step,$(filter-out signoff-full signoff-revb-full,$(ALL_SIGNOFF_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) \
 	  || status=1; \
 	exit $$status

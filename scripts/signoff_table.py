@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser(description="Write the figures of the project's
 parser.add_argument("--report", action="append", required=True, help="report.json of a full signoff run")
 parser.add_argument("--logs", nargs="*", default=[], metavar="NAME=LOG", help="a script's name and its log")
 parser.add_argument("--out", default="runs/project-checks.csv")
+parser.add_argument("--commit", help="the commit that the run was made from, read before it started")
 args = parser.parse_args()
 
 
@@ -27,7 +28,9 @@ def commit():
     return head + ("-modified" if changed else "")
 
 
-revision = commit()
+revision = commit() if args.commit is None else args.commit
+if not revision:
+    sys.exit("signoff_table: no commit given")
 rows = []
 problems = []
 

@@ -92,3 +92,10 @@ min = 2.0
 [[goal]]
 figure = "bench_max_squash_latency_cycles"
 max = 8.0
+
+# Outline fixed at RTL freeze: the die whose 3:2 core holds the routed cells,
+# taps and macros of the signed-off design (15,565 um2) at 48% utilization,
+# with a 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 34100.0

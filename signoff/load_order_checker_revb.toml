@@ -1,9 +1,10 @@
 # Load-order checker, rev B: sign-off configuration
 
-# The rev B budgets come first, because for each key the first entry that
-# matches binds, and the locked limits follow them unchanged.
+# The rev B budgets come first. signoff merges the included limits files
+# ahead of the others, in the order listed, and for each port the first
+# matching entry binds.
 include = [
-  "signoff/load_order_checker_revb.budgets.toml",
+  "signoff/load_order_checker_revb.limits.toml",
   "signoff/load_order_checker.limits.toml",
   "signoff/load_order_checker.common.toml",
 ]
