@@ -19,14 +19,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Size the core from the projected routed cell area
-# Utilization counts cells, taps and macros over the core. The first placed
-# run of the RTL held 9,620 um2 of cells and taps after scan and repair. Hold
-# buffers on the 1,624 SRAM inputs (about five HB1 cells each, 470 um2), the
-# clock tree (60 um2) and setup repair (about 5%, 500 um2) bring the routed
-# projection to 10,700 um2. With the 7,160 um2 of macros that is
-# 17,860 um2 / 0.48 = 37,210 um2 of core, about 158 um by 236 um at 3:2. The
-# width is rounded up to whole sites and the height to an even number of rows.
+# Size the core from the measured routed cell area
+# Utilization counts cells, taps and macros over the core. Routed at
+# WINDOW_DEPTH 192, the design holds about 8,405 um2 of cells and taps (run
+# F8), so with the 7,161 um2 of macros the core needs 15,566 um2 / 0.48 =
+# 32,430 um2, about 147.0 um by 220.6 um at 3:2. The width is rounded up to
+# whole sites and the height to an even number of rows, which gives
+# 147.042 x 220.860 um.
 set routed_area $::env(FLOORPLAN_ROUTED_CELL_AREA)
 set core_area [expr {($routed_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 foreach lib [[ord::get_db] getLibs] {
@@ -38,7 +37,7 @@ set width [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {$width * $::env(FLOORPLAN_ASPECT)}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-puts [format "floorplan: macros %.1f um2, routed cells %.1f um2, core %.3f x %.3f um" \
+puts [format "floorplan: macros %.1f um2, routed cells and taps %.1f um2, core %.3f x %.3f um" \
     $macro_area $routed_area $width $height]
 puts [format "floorplan: projected utilization %.2f%%" \
     [expr {100.0 * ($routed_area + $macro_area) / ($width * $height)}]]

@@ -79,6 +79,8 @@ signoff-cases:
 	  python3 tests/cases/fourstate/run_cases.py $(SIGNOFF_OUT)/cases/fourstate || status=1; \
 	  python3 tests/cases/clock_slew/run_cases.py $(SIGNOFF_OUT)/cases/clock_slew || status=1; \
 	  $(OPENROAD_PYTHON) tests/cases/floorplan/run_cases.py $(FLOW_OUT)/7_place.odb || status=1; \
+	  $(OPENROAD_PYTHON) tests/cases/floorplan/run_cases.py --stage routed --cases tests/cases/floorplan/routed_cases.json \
+	    --chains $(SIGNOFF_CHAINS) $(FLOW_OUT)/13_final.odb || status=1; \
 	  echo "signoff-cases: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status; } 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/$@.log; exit $${PIPESTATUS[0]}
 

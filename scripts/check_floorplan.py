@@ -11,7 +11,7 @@ from openroad import Design, Tech
 # Bands of this check
 UTILIZATION_BAND = 1.0
 PLACED_BAND = (-12.0, 1.0)
-ROUTED_BAND = (-2.0, 2.0)
+ROUTED_BAND = (-1.0, 1.0)
 ASPECT_BAND = 0.05
 FLUSH_UM = 0.5
 SLVT_LIMIT = 25.0

@@ -1,5 +1,6 @@
 # Floorplan check on bad inputs
 
+import argparse
 import json
 import os
 import re
@@ -85,6 +86,22 @@ def make_case(case, database, out_database, out_settings):
         encoder.addPoint(core.xMin() + 4000, core.yMin() + 4000)
         encoder.addPoint(core.xMin() + 8000, core.yMin() + 4000)
         encoder.end()
+
+    # Give the design a larger core and die, with its cells where they were
+    elif change == "resize_core":
+        width, height = (round(value * dbu) for value in case["core_um"])
+        margin = round(case["margin_um"] * dbu)
+        core = block.getCoreArea()
+        rows = list(block.getRows())
+        site = rows[0].getSite()
+        orients = [row.getOrient() for row in rows[:2]]
+        for row in rows:
+            odb.dbRow.destroy(row)
+        for index in range(height // site.getHeight()):
+            odb.dbRow_create(block, f"ROW_{index}", site, core.xMin(), core.yMin() + index * site.getHeight(),
+                             orients[index % 2], "HORIZONTAL", width // site.getWidth(), site.getWidth())
+        block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMin() + width, core.yMin() + height))
+        block.setDieArea(odb.Rect(0, 0, core.xMin() + width + margin, core.yMin() + height + margin))
 
     # Take the M9 straps off both supply nets
     elif change == "strip_m9":
@@ -176,24 +193,34 @@ def main():
         make_chains(*sys.argv[2:4])
         return 0
 
-    database = sys.argv[1]
-    scratch = os.path.join(os.environ.get("FLOW_SCRATCH", "build/flow-scratch"), "floorplan-cases")
+    parser = argparse.ArgumentParser(description="Run the floorplan check on bad inputs made from a good database.")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    parser.add_argument("--cases", default=os.path.join(HERE, "cases.json"))
+    parser.add_argument("--chains", help="the stitch step's chain list, in place of one made from the database")
+    parser.add_argument("database")
+    args = parser.parse_args()
+    database = args.database
+    scratch = os.path.join(os.environ.get("FLOW_SCRATCH", "build/flow-scratch"), f"floorplan-cases-{args.stage}")
     os.makedirs(scratch, exist_ok=True)
-    with open(os.path.join(HERE, "cases.json")) as handle:
+    with open(args.cases) as handle:
         cases = json.load(handle)
+    print(f"run_cases: {len(cases)} cases from {args.cases} on {database} as {args.stage}", flush=True)
 
     # Write a chain list that agrees with the database
-    good_chains = os.path.join(scratch, "chains.json")
-    made = subprocess.run(OPENROAD + [os.path.abspath(__file__), "--make-chains", database, good_chains],
-                          capture_output=True, text=True)
-    if made.returncode != 0:
-        print(f"run_cases: the chain list was not made\n{made.stdout}{made.stderr}")
-        return 1
+    good_chains = args.chains
+    if good_chains is None:
+        good_chains = os.path.join(scratch, "chains.json")
+        made = subprocess.run(OPENROAD + [os.path.abspath(__file__), "--make-chains", database, good_chains],
+                              capture_output=True, text=True)
+        if made.returncode != 0:
+            print(f"run_cases: the chain list was not made\n{made.stdout}{made.stderr}")
+            return 1
 
     # Run the check on the good inputs first
     # Each expected item must pass there, so that a failure below comes from
     # the bad input alone.
-    good = subprocess.run(OPENROAD + [CHECK, "--settings", SETTINGS, "--chains", good_chains, database],
+    good = subprocess.run(OPENROAD + [CHECK, "--settings", SETTINGS, "--chains", good_chains, "--stage", args.stage,
+                                      database],
                           capture_output=True, text=True)
     passed = failed = 0
     for case in cases:
@@ -217,7 +244,7 @@ def main():
             bad_chains = os.path.join(scratch, case["name"] + ".json")
             change_chains(case, good_chains, bad_chains)
         result = subprocess.run(OPENROAD + [CHECK, "--settings", bad_settings, "--chains", bad_chains,
-                                            "--stage", case.get("stage", "placed"), bad_database],
+                                            "--stage", case.get("stage", args.stage), bad_database],
                                 capture_output=True, text=True)
         status = item_status(result.stdout, case["expect"])
         line = next((text for text in result.stdout.splitlines() if text.startswith(case["expect"])), "")
