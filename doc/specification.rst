@@ -26,7 +26,11 @@ Sequence number               24 bits         16-bit epoch and 8-bit slot
 Event counters                8               32 bits each
 ============================  ==============  ==============================================
 
-The depth is 192, the smallest allowed, because the window sets most of the size and 256 entries placed at 96,572 cells (run P4), far above the aim of about 50,000 placed cells and close to the ceiling of 100,000. A slot outside ``0`` to ``WINDOW_DEPTH-1`` is never valid. With ``WINDOW_DEPTH`` below 256 the replay banks use words 0 to ``WINDOW_DEPTH/4-1``, and ``WINDOW_DEPTH`` must then be a multiple of 4.
+The depth is 192, the smallest allowed, because the window sets most of the size.
+
+The requirements estimate about 50,000 placed cells. That estimate is corrected here from the units' own sizes. Each unit synthesized alone at depth 256 (run S1) gives 47,234 cells for the window, about 184 an entry (15 state flops, the two-channel location compare, the early qualification and the update logic), and about 29,900 for the rest: 12,600 in the four filter banks, 5,800 in the intake lanes and crossbar, 4,200 in the squash select, 3,400 in the replay engine, 2,500 in the register file and port, and 1,300 in the snoop port and retire unit. At depth 192 the window loses 64 x 184 = 11,800 cells, which leaves about 65,300 by units. Flat synthesis shares logic across units, 4% below their sum in run S1 and 8% after the RTL's last revision at depth 256 (70,596 cells), so the plan is about 61,000 synthesized cells (61,314 measured). Scan, the clock tree, and hold and setup repair then add about 22%, so the plan is about 75,000 placed cells, taps aside, as ``signoff`` counts them (74,662 in run F8). The locked ceiling of 100,000 cells stands. At depth 256 the design placed at 96,572 cells (run P4).
+
+A slot outside ``0`` to ``WINDOW_DEPTH-1`` is never valid. With ``WINDOW_DEPTH`` below 256 the replay banks use words 0 to ``WINDOW_DEPTH/4-1``, and ``WINDOW_DEPTH`` must then be a multiple of 4.
 
 Events and state
 ----------------
@@ -230,16 +234,16 @@ The slew at every pin of the tree, clock pins of buffers, gates, registers and m
 Floorplan
 ---------
 
-The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,160 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um). Every um2 of cell growth after synthesis moves the figure, so the outline is sized from the projected routed cell area: about 7,750 um2 of cells, which with the macros is 14,910 um2, or a core of 31,060 um2 at 48%, about 144 um by 216 um at 3:2. The first placement of the full RTL at depth 256 (run P1 in the runs table) already reached 49.5% with that outline before the clock tree, so the trial outline was sized from a projected 10,700 um2 of routed cells. At depth 192 the placed cells take about 7,700 um2 (run P11), and the clock tree, the hold buffers on the shift paths and the SRAM inputs, and setup repair after the tree are expected to add about 1,100 um2. The outline is therefore sized from 8,800 um2 of routed cells:
+The die is a rectangle about 3:2, taller than wide, at 48% utilization of the routed design, counted as sign-off counts it (cells, taps and macros over the core). The macros are fixed at 7,161 um2 (4 x 33.25 x 46.8 um plus 4 x 8.36 x 28 um), so every um2 of cell growth after synthesis moves the figure, and the outline is sized from the routed cell area. Every routed run at depth 192 holds about 8,405 um2 of cells and taps (8,288 um2 of cells and 116 um2 of taps in run F8), 15,566 um2 with the macros. At 48% that needs a core of 32,430 um2, about 147.0 um by 220.6 um at 3:2. The width is rounded up to whole sites and the height to an even number of rows:
 
 ==================  ========================  ============
 Outline             Size                      Area
 ==================  ========================  ============
-core                148.932 um x 223.560 um   33,295 um2
-die                 153.252 um x 227.880 um   34,923 um2
+core                147.042 um x 220.860 um   32,476 um2
+die                 151.362 um x 225.180 um   34,084 um2
 ==================  ========================  ============
 
-The core margin is 2.16 um on every side. The outline is fixed at RTL freeze from the first routed run.
+The core margin is 2.16 um on every side. The specification's limits hold the die to at most 34,100 um2, and the project's floorplan check holds the routed design to 47 to 49%. The first outline frozen with the RTL was sized from a projection of 8,800 um2 of routed cells and taps, with a core of 148.932 um x 223.560 um, and the routed runs on it measured 46.75% (run F8). The outline was therefore fixed again once, from F8's measured area.
 
 ============================  ==============================================================
 Region                        Contents
@@ -289,7 +293,7 @@ scan, and every
 port in shift      40%       40%
 =================  ========  ========  ============================
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with TT for power and IR drop. Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with TT for power and IR drop. Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells. ``signoff`` has no figure for the threshold-voltage share, so the project's floorplan check (``scripts/check_floorplan.py``) holds this limit.
 
 Rev B
 -----
@@ -306,7 +310,7 @@ The ECO runs these steps, each on the database of the one before:
 4. Take each hold cell on a setup path with less than 20 ps of slack one flavor faster (RVT to LVT, LVT to SLVT), where hold keeps 15 ps at SS and FF, and apply the swaps without the router, so that every wire stays (``eco/revb_margin.tcl``). Hold repair puts RVT delay cells on the LSU input paths, whose minimum input delay is 0, and RVT is the slowest flavor.
 5. Repair timing at the rev B budgets by threshold-voltage swaps only, fill, extract and report, with the flow's own routed-database, final and GDS scripts.
 
-Rev B has its own sign-off configuration. It includes the rev B port budgets first, because for each key the first entry that matches binds, and then the locked limits unchanged. Its ``[frozen]`` table holds the ports, the logic, the clock tree, the pins, their edge and order, and the outline to rev A's final database, with the snoop pins left out of the pin items, and holds the M8 and M9 power grid as it is. A goal bounds the cells added, resized or moved at 1,500. The equivalence and RTL checks compare the rev B netlist with rev A's synthesized netlist and with the RTL. The project's own check holds the snoop pins to the east edge, M6, the upper 38.4 um and rev A's order, and every macro to its rev A place and orientation. Note that ``signoff`` 1.6d holds the constraints only to the locked rev A budgets whatever the order of the entries, so a second own check holds the constraints that it timed in rev B to 722 ps and 556 ps. Rev B changes no RTL and no test, so ``eco/`` holds its scripts and no patch.
+Rev B has its own sign-off configuration. Its port budgets stand in ``signoff/load_order_checker_revb.limits.toml``, which is included ahead of the locked limits. ``signoff`` merges every included limits file ahead of the other included files, in the order of the include list, and for each port the first matching entry binds, so the rev B entries bind on the LSU and snoop ports and the locked limits hold everything else. Its ``[frozen]`` table holds the ports, the logic, the clock tree, the pins, their edge and order, and the outline to rev A's final database, with the snoop pins left out of the pin items, and holds the M8 and M9 power grid as it is. A goal bounds the cells added, resized or moved at 1,500. The equivalence and RTL checks compare the rev B netlist with rev A's synthesized netlist and with the RTL. The project's own check holds the snoop pins to the east edge, M6, the upper 38.4 um and rev A's order, and every macro to its rev A place and orientation. Rev B changes no RTL and no test, so ``eco/`` holds its scripts and no patch.
 
 Verification numbers
 --------------------

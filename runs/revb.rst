@@ -28,32 +28,29 @@ The fix hands the chosen tracks out from the corner down, so that the order hold
 Sign-off probes
 ---------------
 
-The rev B sign-off configuration lists rev B's port entries ahead of the locked limits. To see that they bind, the ``sdc`` check was run on F5's database under the rev B configuration with rev A's constraints (611 ps and 500 ps), which must fail. It passed in every arrangement that was tried:
+The rev B sign-off configuration first listed rev B's port entries in ``signoff/load_order_checker_revb.budgets.toml``, ahead of the locked limits. To see that they bind, the ``sdc`` check was run on the rev B database with rev A's constraints (611 ps and 500 ps), which must fail. It passed in six probes, with the entries in the configuration itself, in a file included ahead of the locked limits, as 65% and 50% of the period, and in a file that includes the locked limits, and then twice with the committed configuration on run B2's database. The item stood in ``signoff/pending`` as a fault of the tool, and an own script held the constraints that ``signoff`` timed to 722 ps and 556 ps.
 
-.. list-table::
-   :header-rows: 1
+That was a fault of the configuration, not of ``signoff``. Its reader merges every included file whose name ends in ``.limits.toml`` ahead of the other included files, in the order of the include list, and for each port the first matching ``[[timing.port]]`` entry binds. The rev B entries stood in a file of another name, so they were merged after the locked limits wherever they stood in the list, and never bound. Commit ``8a7e777`` renames the file to ``signoff/load_order_checker_revb.limits.toml`` (unlocked, since it holds the late change's own targets) and lists it ahead of the locked limits, and removes the own script and its cases.
 
-   * - Arrangement of the rev B entries
-     - ``sdc`` with rev A's constraints
-   * - in the configuration, after the included locked limits
-     - passed
-   * - in a file included ahead of the locked limits
-     - passed
-   * - the same, as 65% and 50% of the period
-     - passed
-   * - in a file that includes the locked limits itself
-     - passed
-
-The probe was repeated later with ``signoff`` 1.6d on B2's rev B database, with the committed rev B configuration and only its functional mode switched to rev A's constraints (``budget_rev`` = A). The ``sdc`` check passed again (21 of 21 items, 660 s), and the constraints that it read hold 500 ps on the snoop inputs:
+The check was then run as ``signoff run ... --only timing``, each with its own ``--out``, on run B3's rev B database at commit ``8a7e777``: once with the committed rev B configuration, and once with a copy in the build folder whose functional mode reads rev A's constraints (``budget_rev`` = A). Rev A's constraints now fail, and rev B's pass:
 
 ::
 
-    PASS  sdc          21 of 21 items passed, 660 s
-    set_input_delay 0.500000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {flush_mask[16]_reg/CLK}] [get_ports {snoop_l2_line[0]}]
+    rev B configuration, rev A's constraints (budget_rev = A)
+    FAIL  sdc          19 of 21 items passed, 561 s
+          fail input_delay/func: lsu_ld_addr[0], lsu_ld_addr[100], lsu_ld_addr[101] and 242 more: [0, 0.611] ns
+            against the mean clock arrival at SS (min at most 0, max at least 0.722); snoop_l1_line[0], ... and 91 more:
+            [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.556)
+          fail output_delay/func: lsu_ld_ready[0], ... and 246 more: [0, 0.611] ns ... (max at least 0.722);
+            snoop_l1_ready, snoop_l2_ready: [0, 0.5] ns ... (max at least 0.556)
+    SIGNOFF FAIL revb_with_reva_constraints (not signed off): 7 passed; failed: sdc
 
-A sixth probe repeated the fifth at commit ``9532642`` with the same ``signoff`` 1.6d, on the same database, and the ``sdc`` check passed again (21 of 21 items, 537 s) with 500 ps on the snoop inputs.
+    rev B configuration, rev B's constraints (budget_rev = B)
+    PASS  sdc          21 of 21 items passed, 560 s
+    PASS  slack        48 of 48 items passed, 301 s
+    SIGNOFF PARTIAL load_order_checker_revb (not signed off): 8 passed
 
-The same check fails on constraints below the locked limits (a copy with 600 ps for the LSU ports failed ``input_delay/func`` and ``output_delay/func``), so it runs, but it holds rev B only to rev A's budgets. The item stands in ``signoff/pending`` as a tool fault, and ``scripts/check_port_budgets.py`` reads the constraints that ``signoff`` timed in the rev B run and fails below 722 ps and 556 ps, as it does on rev A's. The ``slack`` check of the rev B run times the design against the constraints as read, 722 ps and 556 ps.
+``signoff``'s own ``sdc`` check therefore holds rev B to 722 ps on the LSU ports and 556 ps on the snoop ports, and the rev B run of ``make signoff`` makes that check.
 
 Run B1
 ------
@@ -113,7 +110,7 @@ The snoop inputs lose 56 ps to the longer wires over the filter macro and keep 1
     PASS  goals        eco_cells 0 (at most 1500)
     SIGNOFF PASS load_order_checker_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The same run signed off rev A again with the sign-off settings now shared between the two configurations (28 checks passed, the same figures as F5), and every script of the project passed for both revisions: 9 chains shift through rev B's netlist, the routed floorplan check reads 46.77% utilization and 1.88% SLVT, clock slew is 58.8 ps at SS, 53.0 ps at TT and 51.8 ps at FF at the worst tree pin in both modes, the port budget check reads 722 ps and 556 ps in the constraints that ``signoff`` timed, and the snoop pin and macro check passed. Each bad case failed as it must: two swapped snoop pins, a snoop pin on M4, one left on the north edge, a filter macro moved by 1 um, a replay macro mirrored, and rev A's constraints against rev B's budgets. ``make revb-views`` then wrote rev B's views. The table of the project's figures carries the commit as ``b62eb89-modified``, because ``signoff --record`` had rewritten ``runs/signoff.csv`` in the clone before the table was written.
+The same run signed off rev A again with the sign-off settings now shared between the two configurations (28 checks passed, the same figures as F5), and every script of the project passed for both revisions: 9 chains shift through rev B's netlist, the routed floorplan check reads 46.77% utilization and 1.88% SLVT, clock slew is 58.8 ps at SS, 53.0 ps at TT and 51.8 ps at FF at the worst tree pin in both modes, the own port budget check of that time read 722 ps and 556 ps in the constraints that ``signoff`` timed, and the snoop pin and macro check passed. Each bad case failed as it must: two swapped snoop pins, a snoop pin on M4, one left on the north edge, a filter macro moved by 1 um, a replay macro mirrored, and rev A's constraints against rev B's budgets. ``make revb-views`` then wrote rev B's views. The table of the project's figures carries the commit as ``b62eb89-modified``, because ``signoff --record`` had rewritten ``runs/signoff.csv`` in the clone before the table was written.
 
 ``signoff`` counts 209 nets as rerouted. A comparison of the two DEF files found 275 nets whose routing text differs: the 96 snoop nets, and 179 clock nets whose wires differ only in the ``TAPER`` keyword where they meet a pin.
 

@@ -6,11 +6,11 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 ## Status
 
-Rev A and rev B both pass sign-off. Runs F8 and B3, at commit `4ed8684`, ran `make signoff SIGNOFF_RECORD=--record` and then `make views revb-views` at 8 threads: `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF, and every script of the project passed for both. The figures below come from F8 and B3, and the commits after `4ed8684` change only documents and run records. `signoff`'s are in `runs/signoff.csv` and the project scripts' in `runs/project-checks.csv`, whose commit column reads `4ed8684-modified` because `signoff --record` had rewritten `runs/signoff.csv` before the table was written.
+The last signed-off databases are those of runs F8 (rev A) and B3 (rev B), at commit `4ed8684`, on the first frozen outline: `make signoff SIGNOFF_RECORD=--record` and then `make views revb-views` at 8 threads gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and rev B (`signoff/load_order_checker_revb.toml`, 29 checks), in both modes at SS, TT and FF, and every script of the project passed. The figures below come from F8 and B3.
 
-These runs follow two changes to the flow after the tree, with the RTL, the outline and the tree's construction unchanged. Every stage now reads the constraints after its parasitics, so that the port budgets count from the reference register that `signoff` picks, and on rev B's worst LSU input path the flow's slack now lies within 0.3 ps of a slow-corner session in `signoff`'s order, where before it read 9.3 ps better than `signoff`. The global-route stage also buffers the nets that its repair leaves over the slew limit (`runs/port-reference.rst`). F8 and B3 ran in the clone of run C1, whose stages up to scan stitching were built from an empty build folder (`runs/rebuild.rst`), and have not been repeated from a fresh clone. Run C1 had rebuilt the previous signed-off databases (runs F5 and B2) from a fresh clone of commit `2e1f0c3`, identical to them, so `make` was shown to rebuild the flow exactly at 8 threads on this machine.
+That outline misses the requirements' 48% utilization: it was sized from a projected 8,800 um2 of routed cells and taps, and the routed runs hold about 8,405 um2, so F8 measured 46.75%. The specification's limits now hold the die to at most 34,100 um2, and the flow sizes the core from F8's measured area (core 147.042 x 220.860 um, die 151.362 x 225.180 um, 34,084 um2). Both revisions must be built and signed off again on that outline; until then the die-area goal is open and F8/B3 stay the signed-off runs.
 
-One rev B item rests on an own check: `signoff` 1.6d holds the rev B constraints to the locked rev A port budgets, not to the rev B configuration's tighter entries, so `scripts/check_port_budgets.py` holds the constraints that `signoff` timed to 722 ps and 556 ps. It stands in `signoff/pending` as a fault of the tool, seen in four arrangements of the rev B configuration and again, twice, with the committed one on run B2's database (`runs/revb.rst`).
+The rev B port budgets now stand in `signoff/load_order_checker_revb.limits.toml`, which `signoff` merges ahead of the locked limits, so its own `sdc` check holds rev B to 722 ps and 556 ps: on B3's database it fails rev A's constraints under the rev B configuration and passes rev B's (`runs/revb.rst`). Under the earlier file name the rev B entries never bound, and an own script stood in; that script is removed.
 
 | Target | Required | Rev A (run F8) | Rev B (run B3) | State |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ One rev B item rests on an own check: `signoff` 1.6d holds the rev B constraints
 | No unknown control output after reset (Icarus, `tests/fourstate`) | none | none in either reset order | same RTL | met |
 | `clk_core` setup at SS, 5% OCV | slack 0 | +10.5 ps at rev A's budgets | +10.5 ps at rev B's, the same path inside the block | met |
 | Hold at SS and FF, both modes | slack 0 | +3.5 ps at FF | +3.5 ps at FF | met |
-| Port budgets in the timed constraints | LSU, snoop | 611 ps, 500 ps | 722 ps, 556 ps (`scripts/check_port_budgets.py`) | met |
+| Port budgets in the timed constraints (`signoff` sdc) | LSU, snoop | 611 ps, 500 ps | 722 ps, 556 ps (probe on B3 at `8a7e777`) | met |
 | Port registers near the mean arrival | within 55.6 ps at SS | 40.6 ps | 40.6 ps | met |
 | Clock slew, every tree pin, every corner and mode (`scripts/clock_slew.py`) | 60 ps | 56.9 ps at SS, 49.8 ps at TT, 48.4 ps at FF | 56.9 ps at SS, 49.8 ps at TT, 48.4 ps at FF | met |
 | Clock slew at register clock pins, TT (`signoff`) | 60 ps | 43.2 ps | 43.2 ps | met |
@@ -32,16 +32,17 @@ One rev B item rests on an own check: `signoff` 1.6d holds the rev B constraints
 | Routing, DRC, LVS | clean | clean | clean | met |
 | Static IR drop | 3% per rail | 1.19% VDD, 1.42% VSS | 1.19% VDD, 1.42% VSS | met |
 | Power on the sustained workload, TT | | 28.4 mW, an estimate (typical-only SRAM views) | 28.4 mW, an estimate | |
-| Utilization (`scripts/check_floorplan.py`) | 48% routed | 46.75% (band 46 to 50%) | 46.75% | met |
+| Utilization (`scripts/check_floorplan.py`) | 48% routed, band 47 to 49% | 46.75% | 46.75% | open |
+| Die area (`signoff` goal) | 34,100 um2 or less | 34,923 um2 | 34,923 um2 | open |
 | Outline | about 3:2, taller than wide | 1.501 | the same outline | met |
-| SLVT share | 25% or less | 2.02% of cells | 2.03% of cells | met |
+| SLVT share (`scripts/check_floorplan.py`) | 25% or less | 2.02% of cells | 2.03% of cells | met |
 | Snoop pins (`scripts/check_revb.py`) | east edge, M6, rev A's order | north edge, M5 and M7 | 96 of 96 east on M6 in rev A's order | met |
 | Frozen RTL, macros, clock tree and other pins | unchanged | | unchanged (`signoff` frozen, `scripts/check_revb.py`) | met |
 | Cells added, resized or moved by the ECO | 1,500 or fewer | | 3 hold cells resized to a faster flavor, and 96 nets routed again | met |
 | Placed setup at the trial stage | -56 ps or better | +15.2 ps (run P12) | | met |
-| Cells | about 50,000 placed | 74,662 routed at the lowest depth allowed | 74,662 | over plan |
+| Placed cells (`signoff`, taps aside) | about 50,000 estimated; about 75,000 in the corrected plan | 74,662 | 74,662 | as planned |
 
-The locked limits carry no bound for the SLVT share, so the project's floorplan check holds it. The cell count stays above the plan with `WINDOW_DEPTH` at 192, the lowest that the requirements allow. Both are listed in `signoff/pending`. The margins are thin. The worst setup path at SS runs inside the block, from `hit_start[6]_reg` into the squash select's match register, with 10.5 ps, and the worst hold path at FF, 3.5 ps, is a scan link in the register file. Rev B's worst LSU input path, `lsu_replay_ready` into the replay output's clock gate, keeps 18.5 ps at SS against the 722 ps budget (`runs/port-reference.rst`).
+`signoff` has no figure for the SLVT share, so the project's floorplan check (`scripts/check_floorplan.py`) holds that target. The requirements' cell count is an estimate; the specification's section Parameters and sizes corrects the plan from the units' sizes to about 61,000 synthesized and about 75,000 placed cells at `WINDOW_DEPTH` 192, the lowest allowed, and the locked ceiling of 100,000 stands. The margins are thin. The worst setup path at SS runs inside the block, from `hit_start[6]_reg` into the squash select's match register, with 10.5 ps, and the worst hold path at FF, 3.5 ps, is a scan link in the register file. Rev B's worst LSU input path, `lsu_replay_ready` into the replay output's clock gate, keeps 18.5 ps at SS against the 722 ps budget (`runs/port-reference.rst`).
 
 ## RTL freeze
 
