@@ -388,6 +388,15 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(C
     -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
 report_slack "setup repair"
 
+# Swap the clock gates that still miss their enable setup, and repair again
+# Repair works on the worst path first and stops when it cannot improve it,
+# so a failing gate left the paths behind it unrepaired.
+if {[speed_up_failing_gates]} {
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+        -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
+    report_slack "gate repair"
+}
+
 # Repair hold without breaking setup
 # Hold repair that was allowed to break setup put delay cells of over 100 ps
 # at SS on paths of the window and on lsu_replay_ready, and those became the

@@ -48,26 +48,9 @@ foreach inst [$block getInsts] {
 }
 
 # Swap the clock gates on failing enable paths to SLVT
-# A clock gate's clock pin sits early in the tree, and the ICGx1 cell of
-# synthesis has an RVT enable setup of 80 ps at SS. The output data gate of
-# the replay engine takes lsu_replay_ready in the same cycle, and at global
-# route of a trial that path missed by 66 ps with the RVT gate and met by
-# 8 ps with the SLVT one. The swap moves the gate's branch a few ps, which
-# the final report's port register figures include.
-set gates_swapped 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R)$} $master -> base vt]} continue
-    set name [string map {\\ ""} [$inst getName]]
-    set slack [get_property [get_pins $name/ENA] slack_max]
-    if {$slack >= 0} continue
-    set faster [[ord::get_db] findMaster ${base}SL]
-    if {$faster eq "NULL"} continue
-    $inst swapMaster $faster
-    incr gates_swapped
-    report_line [format "clock gate %s from %s to %s, enable slack %.1f ps" $name $master ${base}SL $slack]
-}
-report_line [format "clock gates swapped to SLVT: %d" $gates_swapped]
+# The tree stage has already swapped the gates that failed there, so this
+# catches only those that the routed wires push over.
+speed_up_failing_gates
 annotate
 
 # Keep the clock tree as it is
@@ -87,7 +70,9 @@ report_line [format "clock cells kept: %d" $clock_cells]
 # A cell of another threshold voltage has the same size and pin shapes in
 # this kit, so every wire stays as it was routed and the extracted
 # parasitics stay exact. Sizing and buffering would need new routes, and
-# an incremental route of run F3's database did not converge.
+# an incremental route of run F3's database did not converge. The margin is
+# 20 ps: with 10 ps, run F8 signed off at +10.5 ps with 2% of its cells in
+# SLVT, against the 25% that the specification allows.
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -match_cell_footprint

@@ -44,6 +44,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
     -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
+if {[speed_up_failing_gates]} {
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+        -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
 detailed_placement
 global_connect
@@ -83,6 +87,7 @@ report_limits "groute"
 report_clock_slew "groute"
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -corner slow
 
 close $report_file
 write_db $out/10_groute.odb

@@ -127,7 +127,7 @@ export DROUTE_END_ITERATION = 64
 
 # Repair on the routed database
 export ECO_DONT_USE = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4*
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 20
 export ECO_SETUP_PASSES = 20
 export ECO_SLEW_ROUNDS = 3
 export ECO_HOLD_ROUNDS = 4

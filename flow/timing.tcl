@@ -145,3 +145,30 @@ proc register_mean_latency {clock corner} {
     }
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# Swap the clock gates on failing enable paths to SLVT
+# A clock gate's clock pin sits early in the tree, and the ICGx1 cell of
+# synthesis has an RVT enable setup of 80 ps at SS. The output data gate of
+# the replay engine takes lsu_replay_ready in the same cycle, and at global
+# route of a trial that path missed by 66 ps with the RVT gate and met by
+# 8 ps with the SLVT one. Setup repair cannot make this swap, because the
+# gates are barred from it, and it stalled on that path in the tree and
+# global-route stages of every run up to F8 and G1. The swap moves the gate's
+# branch a few ps, which the port register figures include.
+proc speed_up_failing_gates {} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R)$} $master -> base vt]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        set slack [get_property [get_pins $name/ENA] slack_max]
+        if {$slack >= 0} continue
+        set faster [[ord::get_db] findMaster ${base}SL]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swapped
+        report_line [format "clock gate %s from %s to %s, enable slack %.1f ps" $name $master ${base}SL $slack]
+    }
+    report_line [format "clock gates swapped to SLVT: %d" $swapped]
+    return $swapped
+}
