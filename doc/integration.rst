@@ -27,7 +27,7 @@ The views carry rev A's port budgets (``VIEW_BUDGET_REV`` = A). ``make revb-gds`
 Outline and pins
 ----------------
 
-The die is 153.252 um wide and 227.880 um tall, with the core inset by 2.16 um on each side. The outline is fixed. Signal pins lie on the edges as follows.
+The die is 151.362 um wide and 225.180 um tall (34,084 um2), with the core inset by 2.16 um on each side. The outline is fixed. Signal pins lie on the edges as follows.
 
 =========  ========  ======================================================================
 Edge       Layers    Pins
