@@ -52,20 +52,6 @@ foreach net $moved {
 }
 puts "revb_route: $replaced guides for [llength $moved] nets"
 
-# Take the fill out while routing
-# With fill in the rows of the 48% outline, the router found no access point
-# for a register's scan-enable pin between two half-site fillers and stopped
-# (DRT-1231, run B4). Rev A was routed before fill, so the rows are routed
-# here as they were there, and the same fill cells go back afterwards.
-set fill {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-}
-puts "revb_route: [llength $fill] fill cells taken out"
-
 # Route them in detail
 # Detailed routing leaves the routed nets as they are in its first passes
 # and routes the nets without wires along their guides.
@@ -77,18 +63,6 @@ detailed_route \
     -verbose 1
 set violations [detailed_route_num_drvs]
 puts "revb_route: $violations violations"
-
-# Put the fill back where it was
-set db [ord::get_db]
-foreach entry $fill {
-    lassign $entry name master location orient status
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus $status
-}
-global_connect
-puts "revb_route: [llength $fill] fill cells put back"
 write_db $out/11_reroute.odb
 if {$violations > 0} {
     error "revb_route: $violations violations are left, see $out/11_reroute_drc.rpt"
