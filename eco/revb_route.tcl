@@ -52,6 +52,24 @@ foreach net $moved {
 }
 puts "revb_route: $replaced guides for [llength $moved] nets"
 
+# Take the wires off the nets of pins that the first pass cannot reach
+# The first pass keeps every routed net and finds its pins from its wires.
+# Where a wire meets a pin inside a worker whose route box holds none of the
+# pin's access points, the router stops (DRT-1231 on this scan-enable pin, in
+# run B4, however the fill and the stored access points were set). Without
+# wires the net is routed again along rev A's guides, as in rev A.
+foreach pin_name [split [string trim $::env(REVB_UNREACHED_PINS)]] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "revb_route: no pin $pin_name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "revb_route: wires taken off [$net getName] for $pin_name"
+}
+
 # Route them in detail
 # Detailed routing leaves the routed nets as they are in its first passes
 # and routes the nets without wires along their guides.
