@@ -43,8 +43,8 @@ First round
    * - DR-6
      - An outline sized from synthesis area leaves the routed design above 48%.
      - serious
-     - The outline is sized from the projected routed cell area and fixed at RTL freeze from the first routed run.
-     - floorplan check on the placed trial; the routed floorplan check gives 46.75% in run F8, the signed-off run (46.77% in F5, 46.75% in F3, 46.97% in F2), of the 148.932 x 223.560 um core, cells, taps and macros over the core
+     - The outline is sized from the routed cell area. The first outline frozen with the RTL came from a projection of 8,800 um2 of routed cells and taps, and the routed runs held about 8,405 um2, so it was sized once more from that measured figure (core 147.042 x 220.860 um, die 34,084 um2 against the specification's limit of 34,100 um2).
+     - routed floorplan check, band 47 to 49%: 47.84% in run F10 (46.75% on the first outline in run F8, which now fails the band); the routed case ``outline_of_the_first_freeze``; ``signoff``'s die-area goal
    * - DR-7
      - A 9-bit youngest number makes retired ways look busy again, giving 4 to 7% full-set events.
      - moderate

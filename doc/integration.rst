@@ -48,15 +48,15 @@ The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 1,111 ps and ``clk_reg`` at 10 ns, asynchronous to each other. Both enter on the south edge. The block's clock tree is built inside it and balanced to the mean arrival at its registers, and port budgets count from that mean. The block was timed with every input, the clocks included, driven by ``BUFx4_ASAP7_75t_R``. The timing views give the block's insertion delay in their clock-to-output and setup arcs. In run F8 the registers see the following arrivals from the clock pin.
+``clk_core`` runs at 1,111 ps and ``clk_reg`` at 10 ns, asynchronous to each other. Both enter on the south edge. The block's clock tree is built inside it and balanced to the mean arrival at its registers, and port budgets count from that mean. The block was timed with every input, the clocks included, driven by ``BUFx4_ASAP7_75t_R``. The timing views give the block's insertion delay in their clock-to-output and setup arcs. In run F10 the registers see the following arrivals from the clock pin.
 
 ==========  ======  ====================  ====================
 Clock       Corner  Mean                  Spread
 ==========  ======  ====================  ====================
-clk_core    SS      318.9 ps              278.3 to 341.1 ps
-clk_core    FF      194.2 ps              172.8 to 209.0 ps
-clk_reg     SS      77.9 ps               73.0 to 82.9 ps
-clk_reg     FF      47.6 ps               42.6 to 52.9 ps
+clk_core    SS      311.9 ps              260.5 to 337.0 ps
+clk_core    FF      189.3 ps              161.1 to 208.7 ps
+clk_reg     SS      77.5 ps               71.6 to 81.4 ps
+clk_reg     FF      48.1 ps               41.7 to 52.3 ps
 ==========  ======  ====================  ====================
 
 
@@ -86,4 +86,4 @@ The block has 9 scan chains, 8 on ``clk_core`` and one on ``clk_reg``, with ``sc
 Rev B
 -----
 
-Rev B moves the snoop pins from the north edge to the east edge and tightens the LSU and snoop budgets as in the table above. On the east edge the 96 snoop pins lie on M6 in the upper 38.4 um, at 0.4 um a pin, in rev A's order counted from the north-east corner: ``snoop_l2_valid`` nearest the corner, then ``snoop_l2_ready``, ``snoop_l2_line[0]`` to ``[45]`` and the L1 channel likewise. Every other pin, the outline, the supply pins, the RTL, the macros and the clock tree are those of rev A, so the two revisions can share one slot in the core's floorplan, and only the snoop wiring at the top differs. In rev B the snoop inputs reach their registers across the top filter macro. They keep 117 ps of setup slack at SS against rev B's 556 ps and 20.5 ps of hold slack at FF (run B3, each corner in a session of its own), so the top sees the same budget as before.
+Rev B moves the snoop pins from the north edge to the east edge and tightens the LSU and snoop budgets as in the table above. On the east edge the 96 snoop pins lie on M6 in the upper 38.4 um, at 0.4 um a pin, in rev A's order counted from the north-east corner: ``snoop_l2_valid`` nearest the corner, then ``snoop_l2_ready``, ``snoop_l2_line[0]`` to ``[45]`` and the L1 channel likewise. Every other pin, the outline, the supply pins, the RTL, the macros and the clock tree are those of rev A, so the two revisions can share one slot in the core's floorplan, and only the snoop wiring at the top differs. In rev B the snoop inputs reach their registers across the top filter macro. They keep 111.8 ps of setup slack at SS against rev B's 556 ps and 26.5 ps of hold slack at FF (run B4, each corner in a session of its own), so the top sees the same budget as before.

@@ -97,3 +97,121 @@ The 20 ps margin was not reached. The stage stopped at +3.6 ps on the enable of 
     oldest_found[1]_reg/D (SDFHx1_ASAP7_75t_L)                                  21.17 (MET)
 
 The gate's clock pin arrives 142 ps before the register mean, and the path carries two ``xp33`` cells that drive long wires (``NAND2xp33`` 134 ps, ``NOR2xp33`` 82 ps at SS). Only sizing or buffering can shorten it, and on the routed database that needs new routes, which this stage avoids. Every data endpoint keeps 21 ps or more. The margin is therefore thinner than F8's +10.5 ps, and the paths that set it are clock-gate enables.
+
+Run B4
+------
+
+Run B4 is the rev B ECO on F10's final database. The pin stage moved the 96 snoop pins to the east edge in 6 s. The reroute then stopped in its first pass, with the same message in every try but the last:
+
+::
+
+    [ERROR DRT-1231] Pin gen_bank\[0\].u_filter_bank.new_way\[52\]_reg/SE does not have access point
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Commit
+     - Result
+   * - as committed for B3
+     - ``2ddae3a``
+     - stopped after 466 s
+   * - the 517,599 fill cells taken out for the route and put back after it
+     - ``54a361b``
+     - stopped after 419 s
+   * - fill taken out, and rev A's stored access points reused (``-no_pin_access``)
+     - not committed
+     - crashed after 20 s in the guide processing
+   * - the access points that rev A stored cleared, so that pin access ran afresh
+     - not committed
+     - stopped after 441 s
+   * - the stored access points cleared and the fill taken out
+     - not committed
+     - stopped after 434 s
+   * - the wires of this pin's net taken off, so that it is routed again along rev A's guides
+     - ``e8b4abe``
+     - 84, 5, 2 and 0 violations, 1,065 s
+
+Neither fill nor access points caused it. The pin has a stored access point and a routed wire in rev A's database, and the cells within 3 um of it are the same in rev A's routed and final databases. The message comes from the router's worker setup, read in its source: the first pass of a route over existing wires finds each net's pins from its wires, and stops when a pin that a wire reaches inside a worker has none of its access points inside that worker's route box. Where the worker boundaries fall against the pins of a placement then decides it, which is the likely reason that runs B1 to B3 never met it on the old outline. That was not shown. Rev A routed this net from its guides, and that is how the ECO now routes it (``REVB_UNREACHED_PINS`` in ``make/revb.mk``), so ``signoff`` counts one more net as rerouted, and no cell changes.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_RECORD=--record`` then ran at commit ``e8b4abe`` with every flow stage of both revisions up to date by its stamp. ``signoff`` gave ``SIGNOFF PASS`` for rev A in 20.0 minutes:
+
+::
+
+    PASS  slack        48 of 48 items passed
+          setup/func/SS 0.003645 ns, alloc_seq[29]_reg/QN to u_element_window.gen_group[25].u_clock_gate.u_cell/ENA
+    PASS  clocks       port_skew/func/SS/clk_core 0.03306 ns (at most 0.05555); slew/func/TT 37.263 ps (at most 60)
+    PASS  electrical   slew/func/SS 0 pins over; worst _100958_/A2 0.3153 ns (at most 0.32)
+    PASS  ir           drop/VDD 1.1877 % (at most 3); drop/VSS 1.408 % (at most 3)
+    PASS  power        total 28.35 mW on the run test=workload, mode func, corner TT
+    PASS  goals        die_area_um2 34084 (at most 34100)
+    SIGNOFF PASS load_order_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff``'s setup and hold figures equal the flow's final report (+3.6 ps at SS, +4.2 ps at FF). The worst slew, 315 ps against the 320 ps limit at SS, is 8 ps closer to the limit than in F8.
+
+The project's routed floorplan check reads 47.84% on F10's database, inside the 47 to 49% band, with the macros, the filter column's channels, the replay band and every pin side as before, and the bad case with the first outline fails the band:
+
+::
+
+    utilization              PASS  47.84% routed (cells, taps and macros over the core), band 47 to 49%
+    SLVT share               PASS  2.5% of 74316 cells, taps aside (LVT 70080, RVT 2394, SLVT 1842), limit 25%
+    [outline_of_the_first_freeze] ok, the check failed as it must: utilization  FAIL  46.66% routed (cells, taps and macros over the core), band 47 to 49%
+
+Rev B's stages then ran on the rerouted database. The margin stage (127 s) found no hold cell on a setup path under 20 ps whose hold allowed a faster flavor, and the routed-database stage (395 s) found nothing to swap, so rev B keeps rev A's timing inside the block. ``signoff`` gave ``SIGNOFF PASS`` for rev B in 18.1 minutes:
+
+::
+
+    PASS  frozen       ports, logic, clock_tree, pins, pin_order, outline, layer/M8, layer/V8, layer/M9: 0 changes
+    PASS  slack        setup/func/SS 0.003643 ns, alloc_seq[29]_reg/QN to u_element_window.gen_group[25].u_clock_gate.u_cell/ENA
+    PASS  sdc          21 of 21 items passed
+    PASS  goals        eco_cells 0 (at most 1500); die_area_um2 34084 (at most 34100)
+    SIGNOFF PASS load_order_checker_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff`` counts no cell added, removed, resized or moved, and 213 nets rerouted (209 in run B1), which were not compared one by one. The wire grew from 706,551 um to 713,579 um. Sessions of one corner each on rev B's final database give the snoop inputs +111.8 ps of setup at SS and +26.5 ps of hold at FF, and the worst LSU input path, ``lsu_replay_ready`` into the replay output's gate, +12.0 ps at SS. Every script of the project passed for both revisions, and each bad case failed as it must. The whole ``make signoff`` took 68 minutes, most of it the two ``signoff`` runs. The picture of rev B's final stage is ``routed-b4.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F8 and B3 (first outline)
+     - F10 and B4 (48% outline)
+   * - die
+     - 34,923 um2
+     - 34,084 um2
+   * - utilization, routed
+     - 46.75%
+     - 47.84%
+   * - placed cells, taps aside
+     - 74,662
+     - 74,316
+   * - setup at SS
+     - +10.5 ps
+     - +3.6 ps
+   * - hold at FF
+     - +3.5 ps
+     - +4.2 ps
+   * - worst slew at SS (limit 320 ps)
+     - 307 ps
+     - 315 ps
+   * - port registers from the mean, SS
+     - 40.6 ps
+     - 33.1 ps
+   * - SLVT share
+     - 2.02%
+     - 2.48%
+   * - static IR drop, VDD and VSS
+     - 1.19%, 1.42%
+     - 1.19%, 1.41%
+   * - power on the workload, TT
+     - 28.4 mW
+     - 28.4 mW
+   * - wire, rev B
+     - 713,247 um
+     - 713,579 um
+   * - detailed route
+     - 2,241 s
+     - 2,593 s
+
