@@ -69,7 +69,7 @@ First round
      - The macros' Liberty already counts their clock energy, so adding the stated bank power double-counts about 30 mW.
      - moderate
      - Macro clocks are gated by use. Each bank's Liberty power on the workload is compared with its stated figure, and ``power.macro_mw`` is set only for a shortfall.
-     - full sign-off run on F2: Liberty power on the sustained workload is 2.11 mW for each filter macro and 1.09 mW for each replay macro, short of the stated 2.5 and 1.2 mW, so ``power.macro_mw`` adds 0.39 and 0.11 mW; static IR drop was 1.20% (VDD) and 1.23% (VSS) before that addition, at the 40 um feed points; with it, run F8 drops 1.19% (VDD) and 1.42% (VSS)
+     - full sign-off run on F2: Liberty power on the sustained workload is 2.11 mW for each filter macro and 1.09 mW for each replay macro, short of the stated 2.5 and 1.2 mW, so ``power.macro_mw`` adds 0.39 and 0.11 mW; static IR drop was 1.20% (VDD) and 1.23% (VSS) before that addition, at the 40 um feed points; with it, run F10 drops 1.19% (VDD) and 1.41% (VSS)
    * - Note
      - A snoop may wait for a bank whose allocation write is under way.
      - note
@@ -220,7 +220,7 @@ The specification, with the changes A-1 to A-4, was reviewed the same way, by a 
      - The specification had no power plan against the stated macro power and the 3% limit.
      - moderate
      - The specification's section Power grid gives the grid, the feed points and the drop estimate.
-     - full sign-off run on F2: Liberty power on the sustained workload is 2.11 mW for each filter macro and 1.09 mW for each replay macro, short of the stated 2.5 and 1.2 mW, so ``power.macro_mw`` adds 0.39 and 0.11 mW; static IR drop was 1.20% (VDD) and 1.23% (VSS) before that addition, at the 40 um feed points; with it, run F8 drops 1.19% (VDD) and 1.42% (VSS)
+     - full sign-off run on F2: Liberty power on the sustained workload is 2.11 mW for each filter macro and 1.09 mW for each replay macro, short of the stated 2.5 and 1.2 mW, so ``power.macro_mw`` adds 0.39 and 0.11 mW; static IR drop was 1.20% (VDD) and 1.23% (VSS) before that addition, at the 40 um feed points; with it, run F10 drops 1.19% (VDD) and 1.41% (VSS)
    * - S-12
      - A squashed entry whose intake still waited in a lane could be skipped by the replay position.
      - note

@@ -43,7 +43,7 @@ The block routes signals on M1 to M7, and M8 and M9 carry its supply grid.
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.6 um wide at a 21.6 um pitch. The static drop within the block was checked with the feed points on a 40 um bump pitch for each rail, the two rails offset by half a pitch, which is the grid that the top must provide over the block. The 3% drop limit of the requirements is shared between the block and the top, because the two drops add. The block's own static drop at those feed points is 1.19% on VDD and 1.42% on VSS (run F8, 28.4 mW on the sustained workload at TT, an estimate because the SRAMs have typical views only), so the top must hold its own drop to the rest.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.6 um wide at a 21.6 um pitch. The static drop within the block was checked with the feed points on a 40 um bump pitch for each rail, the two rails offset by half a pitch, which is the grid that the top must provide over the block. The 3% drop limit of the requirements is shared between the block and the top, because the two drops add. The block's own static drop at those feed points is 1.19% on VDD and 1.41% on VSS (run F10, 28.4 mW on the sustained workload at TT, an estimate because the SRAMs have typical views only), so the top must hold its own drop to the rest.
 
 Clocks and resets
 -----------------
