@@ -50,7 +50,7 @@ The check was then run as ``signoff run ... --only timing``, each with its own `
     PASS  slack        48 of 48 items passed, 301 s
     SIGNOFF PARTIAL load_order_checker_revb (not signed off): 8 passed
 
-``signoff``'s own ``sdc`` check therefore holds rev B to 722 ps on the LSU ports and 556 ps on the snoop ports, and the rev B run of ``make signoff`` makes that check.
+``signoff``'s own ``sdc`` check therefore holds rev B to 722 ps on the LSU ports and 556 ps on the snoop ports, and the rev B run of ``make signoff`` makes that check. The same pair was repeated on run B4's database on the 48% outline at commit ``e8b4abe``: the copy with rev A's constraints failed ``sdc`` with the same two items (563 s), and the rev B run of ``make signoff`` passed it, 21 of 21 (``outline-48.rst``).
 
 Run B1
 ------

@@ -10,7 +10,7 @@ Rev A and rev B both pass sign-off on the 48% outline. Runs F10 and B4 ran `make
 
 The outline was sized again once, after RTL freeze, because the first one missed the requirements' 48%: it came from a projection of 8,800 um2 of routed cells and taps, the routed runs held about 8,405 um2, and run F8 measured 46.75%. The core is now sized from F8's measured area, and the specification's limits hold the die to 34,100 um2 at most.
 
-The rev B port budgets stand in `signoff/load_order_checker_revb.limits.toml`, which `signoff` merges ahead of the locked limits, so its own `sdc` check holds rev B to 722 ps and 556 ps. On run B3's database that check failed rev A's constraints under the rev B configuration and passed rev B's (`runs/revb.rst`).
+The rev B port budgets stand in `signoff/load_order_checker_revb.limits.toml`, which `signoff` merges ahead of the locked limits, so its own `sdc` check holds rev B to 722 ps and 556 ps. On the databases of runs B3 and B4 that check failed rev A's constraints under the rev B configuration and passed rev B's (`runs/revb.rst`, `runs/outline-48.rst`).
 
 | Target | Required | Rev A (run F10) | Rev B (run B4) | State |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ The rev B port budgets stand in `signoff/load_order_checker_revb.limits.toml`, w
 | No unknown control output after reset (Icarus, `tests/fourstate`) | none | none in either reset order | same RTL | met |
 | `clk_core` setup at SS, 5% OCV | slack 0 | +3.6 ps at rev A's budgets | +3.6 ps at rev B's | met |
 | Hold at SS and FF, both modes | slack 0 | +4.2 ps at FF | +4.2 ps at FF | met |
-| Port budgets in the timed constraints (`signoff` sdc) | LSU, snoop | 611 ps, 500 ps | 722 ps, 556 ps | met |
+| Port budgets in the timed constraints (`signoff` sdc) | LSU, snoop | 611 ps, 500 ps | 722 ps, 556 ps; rev A's constraints fail under rev B's configuration | met |
 | Port registers near the mean arrival | within 55.6 ps at SS | 33.1 ps | 33.1 ps | met |
 | Clock slew, every tree pin, every corner and mode (`scripts/clock_slew.py`) | 60 ps | 56.8 ps at SS, 50.0 ps at TT, 48.8 ps at FF | 56.8 ps at SS, 50.0 ps at TT, 48.8 ps at FF | met |
 | Clock slew at register clock pins, TT (`signoff`) | 60 ps | 37.3 ps | 37.3 ps | met |
