@@ -8,17 +8,17 @@ Views
 
 ``make gds`` builds the routed database and the GDS from the repository, and ``make views`` writes the timing and abstract views from the final database. Every file lies under ``build/flow``.
 
-==================================  ==========================================================
-File                                Contents
-==================================  ==========================================================
-``13_final.gds``                    layout, streamed by KLayout from the final DEF with the kit's cell GDS
-``13_final.odb``, ``13_final.def``  routed and filled database
-``views/load_order_checker.lef``    abstract: outline, pins and obstructions
-``views/load_order_checker.v``      netlist of the final database, fill cells left out
-``views/load_order_checker_SS.lib`` timing view at SS (0.63 V, 100 C), and likewise ``_TT`` and ``_FF``
-``views/load_order_checker_*.spef`` parasitics extracted from the routes, the same for every corner
-``views/load_order_checker.sdc``    the block's functional constraints as the views were written with them
-==================================  ==========================================================
+======================================  ==========================================================
+File                                    Contents
+======================================  ==========================================================
+``13_final.gds``                        layout, streamed by KLayout from the final DEF with the kit's cell GDS
+``13_final.odb``, ``13_final.def``      routed and filled database
+``views/load_order_checker.lef``        abstract: outline, pins and obstructions
+``views/load_order_checker.v``          netlist of the final database, fill cells left out
+``views/load_order_checker_SS.lib``     timing view at SS (0.63 V, 100 C), and likewise ``_TT`` and ``_FF``
+``views/load_order_checker_*.spef``     parasitics extracted from the routes, the same for every corner
+``views/load_order_checker.sdc``        the block's functional constraints as the views were written with them
+======================================  ==========================================================
 
 Each timing view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view took the slow clock-to-output delays. The views are written from constraints without port drivers, because the view writer counts the clock port's driving cell into every arc. Note that the SRAMs have typical Liberty only, so every figure that involves them rests on that view and is an estimate.
 

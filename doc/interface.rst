@@ -147,15 +147,15 @@ Every other address reads 0 and ignores writes. Bits not listed read 0. The coun
 Resets
 ------
 
-===============================================  ==============================================================
-Case                                             Outcome
-===============================================  ==============================================================
-``rst_core_n`` asserted                          ``lsu_ld_ready``, snoop ``ready``, ``lsu_squash_valid`` and ``lsu_replay_valid`` fall at once. Retire and flush are ignored. The window, filter pipelines and registers return to their reset values.
-``rst_core_n`` released                          the synchronized reset is released 2 edges later; the clear sweep runs 64 cycles; then the ready outputs rise and ``STATUS.READY`` is set. An intake or snoop offered in the first cycle after the release waits until then.
-``rst_reg_n`` asserted                           ``reg_ack`` falls at once. A request in progress is abandoned; a write whose request had reached ``clk_core`` may or may not be performed. The core keeps running and its registers keep their values.
-``rst_reg_n`` released                           the port takes a new request once its own reset is released (2 ``clk_reg`` edges) and the core side has lowered its acknowledge of any abandoned request.
-``rst_core_n`` asserted during a register access  ``reg_ack`` stays low while the core is in reset, because the core reset is also synchronized into ``clk_reg`` and clears the acknowledge synchronizer. The request is held and is performed after the core's reset ends, on the reset register values; an access acknowledged before the reset is undone by it.
-both resets together                             both sides start from their reset values.
-===============================================  ==============================================================
+==================================================  ==============================================================
+Case                                                Outcome
+==================================================  ==============================================================
+``rst_core_n`` asserted                             ``lsu_ld_ready``, snoop ``ready``, ``lsu_squash_valid`` and ``lsu_replay_valid`` fall at once. Retire and flush are ignored. The window, filter pipelines and registers return to their reset values.
+``rst_core_n`` released                             the synchronized reset is released 2 edges later; the clear sweep runs 64 cycles; then the ready outputs rise and ``STATUS.READY`` is set. An intake or snoop offered in the first cycle after the release waits until then.
+``rst_reg_n`` asserted                              ``reg_ack`` falls at once. A request in progress is abandoned; a write whose request had reached ``clk_core`` may or may not be performed. The core keeps running and its registers keep their values.
+``rst_reg_n`` released                              the port takes a new request once its own reset is released (2 ``clk_reg`` edges) and the core side has lowered its acknowledge of any abandoned request.
+``rst_core_n`` asserted during a register access    ``reg_ack`` stays low while the core is in reset, because the core reset is also synchronized into ``clk_reg`` and clears the acknowledge synchronizer. The request is held and is performed after the core's reset ends, on the reset register values; an access acknowledged before the reset is undone by it.
+both resets together                                both sides start from their reset values.
+==================================================  ==============================================================
 
 Each reset's minimum length is 4 cycles of its own clock, with that clock running.
