@@ -170,7 +170,7 @@ Rev B's stages then ran on the rerouted database. The margin stage (127 s) found
     PASS  goals        eco_cells 0 (at most 1500); die_area_um2 34084 (at most 34100)
     SIGNOFF PASS load_order_checker_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The rev B configuration holds the LSU and snoop ports to 722 ps and 556 ps: a copy of it whose functional mode reads rev A's constraints, run with ``--only timing`` on its own ``--out`` on B4's database, failed ``sdc`` on ``input_delay/func`` and ``output_delay/func`` (min at most 0, max at least 0.722 and 0.556 ns), while the committed configuration passed 21 of 21 items. ``signoff`` counts no cell added, removed, resized or moved, and 213 nets rerouted (209 in run B1), which were not compared one by one. The wire grew from 706,551 um to 713,579 um. Sessions of one corner each on rev B's final database give the snoop inputs +111.8 ps of setup at SS and +26.5 ps of hold at FF, and the worst LSU input path, ``lsu_replay_ready`` into the replay output's gate, +12.0 ps at SS. Every script of the project passed for both revisions, and each bad case failed as it must. The whole ``make signoff`` took 68 minutes, most of it the two ``signoff`` runs. The picture of rev B's final stage is ``routed-b4.png``.
+The rev B configuration holds the LSU and snoop ports to 722 ps and 556 ps: a copy of it whose functional mode reads rev A's constraints, run with ``--only timing`` on its own ``--out`` on B4's database, failed ``sdc`` on ``input_delay/func`` and ``output_delay/func`` (min at most 0, max at least 0.722 and 0.556 ns), while the committed configuration passed 21 of 21 items. ``signoff`` counts no cell added, removed, resized or moved, and 213 nets rerouted (209 in run B1), which were not compared one by one. The wire grew from 706,551 um to 713,579 um. Sessions of one corner each on rev B's final database give the snoop inputs +111.8 ps of setup at SS and +26.5 ps of hold at FF, and the worst LSU input path, ``lsu_replay_ready`` into the replay output's gate, +12.0 ps at SS. Every script of the project passed for both revisions, and each bad case failed as it must. The whole ``make signoff`` took 68 minutes, most of it the two ``signoff`` runs. ``make views revb-views`` then wrote both revisions' views in 9 minutes, a session a corner. The picture of rev B's final stage is ``routed-b4.png``.
 
 .. list-table::
    :header-rows: 1
