@@ -86,3 +86,33 @@ signoff-cases:
 
 ci:
 	python3 scripts/ci_steps.py $(CI_STEPS)
+
+# Release: the release bars of signoff on both revisions
+# The flow, the rev B ECO and the project's own scripts run first, as in
+# make signoff, and signoff then runs with --release, which leaves nothing
+# open. --release does not go with --record, so the figures are recorded
+# by make signoff SIGNOFF_RECORD=--record before a release, and the record
+# check of the release runs compares them.
+RELEASE_STEPS = $(filter-out signoff-full signoff-revb-full,$(ALL_SIGNOFF_STEPS)) signoff-release signoff-revb-release
+.PHONY: release signoff-release signoff-revb-release
+release: gds revb-gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; python3 scripts/ci_steps.py $(RELEASE_STEPS) || status=1; \
+	python3 scripts/signoff_table.py --report $(SIGNOFF_OUT)/release/report.json \
+	  --report $(SIGNOFF_OUT)/revb-release/report.json --out $(SIGNOFF_OUT)/release-checks.csv \
+	  --commit '$(SIGNOFF_COMMIT)' \
+	  --logs $(foreach step,$(filter-out signoff-release signoff-revb-release,$(RELEASE_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) \
+	  || status=1; \
+	exit $$status
+
+signoff-release:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi
+
+signoff-revb-release:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run $(REVB_CONFIG) --release --out $(SIGNOFF_OUT)/revb-release 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi

@@ -215,3 +215,17 @@ The rev B configuration holds the LSU and snoop ports to 722 ps and 556 ps: a co
      - 2,241 s
      - 2,593 s
 
+Release bars
+------------
+
+Commit ``521a257`` plus the ``make release`` target of the next commit ran ``signoff run --release`` on both configurations, each on its own ``--out``, on F10's and B4's databases in the same build folder (rev A at cores 0 to 7, rev B at 8 to 14, side by side). Both passed, and the record check compared every recorded figure with ``runs/signoff.csv``:
+
+::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS load_order_checker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS load_order_checker_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This is not the release run: that starts from a fresh clone with an empty build folder, and has not been made.
+

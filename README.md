@@ -51,7 +51,7 @@ Nothing is open in `signoff/pending`. These weaknesses stand:
 - The margins are thin. Setup keeps +3.6 ps at SS, against +10.5 ps in run F8 on the first outline. The worst path is the enable of window group 25's clock gate, from `alloc_seq[29]_reg` through 15 cells that are all SLVT already, so the routed-database stage, which changes only threshold voltages, cannot widen it, and only sizing with new routes could. The next is the replay output gate's enable from `lsu_replay_ready` (+12.0 ps at rev B's budget in a slow-corner session), and every data endpoint keeps 21 ps or more. Hold keeps +4.2 ps at FF, on the scan link from `scan_in[0]` into `lsu_replay_addr[205]_reg`.
 - The worst slew is 315 ps against the 320 ps limit at SS.
 - Rev B's reroute takes the wires off one scan-enable net before routing (`REVB_UNREACHED_PINS` in `make/revb.mk`), because the router's first pass over the existing wires stopped on one of its pins (`runs/outline-48.rst`). The cause was traced to the router's worker setup, not fixed, and another placement can meet it on another pin.
-- F10 and B4 ran in a build folder whose synthesis came from run C1's clone, at 8 threads, and have not been repeated from a fresh clone. No release run has been made.
+- F10 and B4 ran in a build folder whose synthesis came from run C1's clone, at 8 threads, and have not been repeated from a fresh clone. `signoff run --release` passed on their databases in that folder (rev A 29 checks, rev B 30, the record check included), but the release run from a fresh clone, which `make release` makes, has not been made.
 - In the flow's two-corner sessions the port budgets' reference register is the one nearest the mean at both corners, while `signoff` picks one per corner. On rev B's worst LSU path in run B3 the two differed by 0.04 ps.
 
 ## RTL freeze
@@ -72,6 +72,7 @@ The utilization that the project's own floorplan check measures on the routed da
 | `make ci` | the test command: the reference model's self-test, sign-off of lock, design, testbench, coverage and mutants, the flow through placement with its checks and the floorplan check, and early sign-off on the placed database |
 | `make synth`, `make place`, `make gds` | the flow's stages, each restarted only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS for rev A and rev B, `signoff run` on each with every group in both modes, the scan shift simulation, the four-state simulation, the routed floorplan check, clock slew at every corner, and the scripts' bad cases; writes `runs/project-checks.csv`, and with `SIGNOFF_RECORD=--record` lets `signoff` write `runs/signoff.csv` |
+| `make release` | the flow and the rev B ECO to GDS, every project script and bad case, and `signoff run --release` on both revisions, which fails on anything open and compares the figures with `runs/signoff.csv`; writes `build/signoff-runs/release-checks.csv` |
 | `make views` | hand-off views: Liberty at SS, TT and FF (a session each), abstract LEF, netlist, SPEF and SDC |
 | `make revb-gds`, `make revb-views` | the rev B ECO on rev A's final database, to GDS, and its views, under `build/revb` |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; not run in CI) |
