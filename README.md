@@ -6,7 +6,7 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 ## Status
 
-Rev A and rev B both pass sign-off on the 48% outline. Runs F10 and B4 ran `make signoff SIGNOFF_RECORD=--record` at commit `e8b4abe`, at 8 threads, and `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF. Every script of the project passed for both, and each bad case failed as it must. `make views revb-views` then wrote the hand-off views of both revisions. The figures below come from F10 and B4 unless a row names another run. `signoff`'s own are in `runs/signoff.csv` and the project scripts' in `runs/project-checks.csv`, and `runs/outline-48.rst` records the runs. Commits after `e8b4abe` change only documents and run records. `signoff/pending` is empty.
+Rev A and rev B both pass sign-off on the 48% outline. Runs F10 and B4 ran `make signoff SIGNOFF_RECORD=--record` at commit `e8b4abe`, at 8 threads, and `signoff` gave `SIGNOFF PASS` for rev A (`signoff/load_order_checker.toml`, 28 checks) and for rev B (`signoff/load_order_checker_revb.toml`, 29 checks, the frozen check among them), in both modes (`func`, `shift`) at SS, TT and FF. Every script of the project passed for both, and each bad case failed as it must. `make views revb-views` then wrote the hand-off views of both revisions. The figures below come from F10 and B4 unless a row names another run. `signoff`'s own are in `runs/signoff.csv` and the project scripts' in `runs/project-checks.csv`, and `runs/outline-48.rst` records the runs. Commits after `e8b4abe` change only documents and run records, and add the `make release` target, which changes no stage of the flow. `signoff/pending` is empty.
 
 The outline was sized again once, after RTL freeze, because the first one missed the requirements' 48%: it came from a projection of 8,800 um2 of routed cells and taps, the routed runs held about 8,405 um2, and run F8 measured 46.75%. The core is now sized from F8's measured area, and the specification's limits hold the die to 34,100 um2 at most.
 
