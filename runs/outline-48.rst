@@ -46,12 +46,12 @@ Run F9 is ``make groute`` at commit ``f99b680`` with synthesis reused by its sta
 
 The worst path is the one that also led F8's global route and the earlier runs on the same tree: ``lsu_replay_ready`` through three cells into the enable of the replay output's clock gate, whose clock pin sits about 160 ps before the register mean and whose RVT cell wants 80 ps of enable setup. Setup repair may not touch clock gates, so the routed-database stage has always swapped such gates to SLVT after routing. Until then the tree and global-route repairs stall on this path: they work on the worst endpoint first, and they ended at -78.7 ps on it in the tree stage and -68.8 ps at global route, leaving the paths behind it unrepaired. On the denser core the input buffer stayed a ``BUFx2`` and the NOR a ``NOR2x1p5`` (156 ps of logic, against 126 ps in F8).
 
-Commit ``2ddae3a`` swaps, after the first setup repair of the tree and global-route stages, every clock gate that still misses its enable setup to SLVT, and repairs once more. The commit and a comment in ``flow/timing.tcl`` call runs F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. The same commit raises the routed-database stage's setup margin from 10 to 20 ps, because F8 signed off at +10.5 ps with 2% of its cells in SLVT against the 25% allowed, and adds the 40 worst endpoints to the global-route log.
+Commit ``2ddae3a`` swaps, after the first setup repair of the tree and global-route stages, every clock gate that still misses its enable setup to SLVT, and repairs once more. The commit and a comment in ``flow/timing.tcl`` call runs F9 and F10 by the names G1 and G2, which the runs table had already given to earlier trials. The same commit raises the routed-database stage's setup margin from 10 to 20 ps, because F8 signed off at +10.5 ps with 2% of its cells in SLVT against the 25% allowed, and adds the 40 worst endpoints to the global-route log.
 
 Run F10
 -------
 
-Run F10 is ``make signoff SIGNOFF_RECORD=--record`` at commit ``2ddae3a``, from the tree stage on, at 8 threads. In the tree stage the swap took two gates to SLVT and the second repair closed the paths behind them:
+Run F10 ran the stages from the tree on at commit ``2ddae3a``, at 8 threads: the tree and global route in ``make groute``, detailed routing to GDS in ``make signoff SIGNOFF_RECORD=--record``. Its sign-off ran at ``e8b4abe``, after the rev B fix below, with every rev A stage up to date by its stamp. In the tree stage the swap took two gates to SLVT and the second repair closed the paths behind them:
 
 ::
 
@@ -132,12 +132,12 @@ Run B4 is the rev B ECO on F10's final database. The pin stage moved the 96 snoo
      - ``e8b4abe``
      - 84, 5, 2 and 0 violations, 1,065 s
 
-Neither fill nor access points caused it. The pin has a stored access point and a routed wire in rev A's database, and the cells within 3 um of it are the same in rev A's routed and final databases. The message comes from the router's worker setup, read in its source: the first pass of a route over existing wires finds each net's pins from its wires, and stops when a pin that a wire reaches inside a worker has none of its access points inside that worker's route box. Where the worker boundaries fall against the pins of a placement then decides it, which is the likely reason that runs B1 to B3 never met it on the old outline. That was not shown. Rev A routed this net from its guides, and that is how the ECO now routes it (``REVB_UNREACHED_PINS`` in ``make/revb.mk``), so ``signoff`` counts one more net as rerouted, and no cell changes.
+Taking out the fill or the stored access points did not change it. The pin has a stored access point and a routed wire in rev A's database, and the cells within 3 um of it are the same in rev A's routed and final databases. The message comes from the router's worker setup, read in its source: the first pass of a route over existing wires finds each net's pins from its wires, and stops when a pin that a wire reaches inside a worker has none of its access points inside that worker's route box. Where the worker boundaries fall against the pins of a placement then decides it, which is the likely reason that runs B1 to B3 never met it on the old outline. That was not shown. Rev A routed this net from its guides, and that is how the ECO now routes it (``REVB_UNREACHED_PINS`` in ``make/revb.mk``), so the net is among those that ``signoff`` counts as rerouted, and no cell changes.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_RECORD=--record`` then ran at commit ``e8b4abe`` with every flow stage of both revisions up to date by its stamp. ``signoff`` gave ``SIGNOFF PASS`` for rev A in 20.0 minutes:
+``make signoff SIGNOFF_RECORD=--record`` then ran at commit ``e8b4abe``, with every rev A stage and rev B's reroute up to date by their stamps, and rev B's margin, routed-database, final and GDS stages run in it. ``signoff`` gave ``SIGNOFF PASS`` for rev A in 20.0 minutes:
 
 ::
 
