@@ -40,6 +40,5 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
     write_verilog $views/$::env(DESIGN).v
-    write_sdc -no_timestamp $views/$::env(DESIGN).sdc
 }
 puts "views: $corner written to $views"

@@ -72,7 +72,8 @@ revb: revb-gds
 
 # Hand-off views of rev B, against its budgets
 REVB_VIEW_OUT = $(REVB_OUT)/views
-revb-views: $(foreach corner,$(VIEW_CORNERS),$(REVB_VIEW_OUT)/$(DESIGN)_$(corner).stamp)
+revb-views: $(foreach corner,$(VIEW_CORNERS),$(REVB_VIEW_OUT)/$(DESIGN)_$(corner).stamp) \
+  $(foreach mode,$(VIEW_MODES),$(REVB_VIEW_OUT)/$(DESIGN)_$(mode).sdc.stamp) $(REVB_VIEW_OUT)/$(DESIGN).gds
 
 $(REVB_VIEW_OUT)/$(DESIGN)_%.stamp: revb-final FORCE
 	@mkdir -p $(REVB_VIEW_OUT) $(REVB_LOG)
@@ -82,6 +83,19 @@ $(REVB_VIEW_OUT)/$(DESIGN)_%.stamp: revb-final FORCE
 	  $(OPENROAD_VARS) \
 	  --outputs $(REVB_VIEW_OUT)/$(DESIGN)_$*.lib \
 	  -- $(REVB_ENV) VIEW_OUT=$(REVB_VIEW_OUT) VIEW_BUDGET_REV=B VIEW_CORNER=$* $(OPENROAD) flow/views.tcl
+
+$(REVB_VIEW_OUT)/$(DESIGN)_%.sdc.stamp: revb-final FORCE
+	@mkdir -p $(REVB_VIEW_OUT) $(REVB_LOG)
+	@$(STAMP) $@ --log $(REVB_LOG)/views_$*_sdc.log \
+	  --inputs flow/views_sdc.tcl flow/common.tcl $(KIT_LEFS) $(LIBS_SS) $(MACRO_LIBS) $(REVB_OUT)/13_final.odb \
+	    constraints/$*.sdc constraints/common.sdc /opt/signoff/sdc.tcl \
+	  $(OPENROAD_VARS) \
+	  --outputs $(REVB_VIEW_OUT)/$(DESIGN)_$*.sdc \
+	  -- $(REVB_ENV) VIEW_OUT=$(REVB_VIEW_OUT) VIEW_BUDGET_REV=B VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl
+
+$(REVB_VIEW_OUT)/$(DESIGN).gds: revb-gds FORCE
+	@mkdir -p $(REVB_VIEW_OUT)
+	@cmp -s $(REVB_OUT)/13_final.gds $@ || cp $(REVB_OUT)/13_final.gds $@
 
 # Sign-off of rev B
 # The four-state simulation runs on the RTL, which rev B leaves as it is, so
