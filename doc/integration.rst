@@ -1,89 +1,269 @@
 Load-order checker integration notes
 ====================================
 
-The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, with its routed database, GDS and timing views. These notes tell you how to place it in the core's floorplan, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
+The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, in two revisions that share one outline. Rev A is closed to the current port budgets. Rev B is an ECO on rev A's routed database that moves the snoop pins from the north edge to the east edge and is closed to the revised LSU and snoop budgets. Everything else is common to both, so you can reserve one slot in the core's floorplan and choose the revision when the top floorplan is approved. These notes tell you how to place the block, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
+
+Unless a figure names another run, it comes from the release run: F11 for rev A and B5 for rev B (Run records, Release 1.0).
 
 Views
 -----
 
-``make gds`` builds the routed database and the GDS from the repository, and ``make views`` writes the timing and abstract views from the final database. Every file lies under ``build/flow``.
+``make views`` builds rev A's routed database from the repository and writes its hand-off views, and ``make revb-views`` does the same for rev B, starting from rev A's final database. Each revision's views land in one folder.
 
 ======================================  ==========================================================
 File                                    Contents
 ======================================  ==========================================================
-``13_final.gds``                        layout, streamed by KLayout from the final DEF with the kit's cell GDS
-``13_final.odb``, ``13_final.def``      routed and filled database
-``views/load_order_checker.lef``        abstract: outline, pins and obstructions
-``views/load_order_checker.v``          netlist of the final database, fill cells left out
-``views/load_order_checker_SS.lib``     timing view at SS (0.63 V, 100 C), and likewise ``_TT`` and ``_FF``
-``views/load_order_checker_*.spef``     parasitics extracted from the routes, the same for every corner
-``views/load_order_checker.sdc``        the block's functional constraints as the views were written with them
+``load_order_checker.gds``              layout, streamed by KLayout from the final DEF with the kit's cell GDS
+``load_order_checker.lef``              abstract: outline, pins and obstructions on every layer
+``load_order_checker.v``                netlist of the final database, fill cells left out
+``load_order_checker_SS.lib``           timing view at SS (0.63 V, 100 C), and likewise ``_TT`` and ``_FF``
+``load_order_checker_SS.spef``          parasitics extracted from the routes, and likewise ``_TT`` and ``_FF``
+``load_order_checker_func.sdc``         the functional constraints as sign-off reads them
+``load_order_checker_shift.sdc``        the scan shift constraints as sign-off reads them
 ======================================  ==========================================================
 
-Each timing view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view took the slow clock-to-output delays. The views are written from constraints without port drivers, because the view writer counts the clock port's driving cell into every arc. Note that the SRAMs have typical Liberty only, so every figure that involves them rests on that view and is an estimate.
+===========  ==================================  =====================  ====================
+Revision     Command                             Views                  Routed database
+===========  ==================================  =====================  ====================
+rev A        ``make views``                      ``build/flow/views``   ``build/flow/13_final.odb``
+rev B        ``make revb-views``                 ``build/revb/views``   ``build/revb/13_final.odb``
+===========  ==================================  =====================  ====================
 
-The views carry rev A's port budgets (``VIEW_BUDGET_REV`` = A). ``make revb-gds`` builds rev B's routed database and GDS under ``build/revb`` from rev A's final database, and ``make revb-views`` writes the same set of views there against rev B's budgets.
+The routed databases are built by make and are not kept in the repository. The kit has one set of extraction rules, so the three SPEF files of a revision hold the same parasitics.
 
-Outline and pins
-----------------
+Each timing view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output delays and hides hold misses at the top. The timing views are written from constraints without port drivers, because the view writer counts the clock port's driving cell into every arc. The SDC files keep the drivers (``BUFx4_ASAP7_75t_R`` on every input) and the 5 fF output load with which the block was signed off.
 
-The die is 151.362 um wide and 225.180 um tall (34,084 um2), with the core inset by 2.16 um on each side. The outline is fixed. Signal pins lie on the edges as follows.
+Outline
+-------
 
-=========  ========  ======================================================================
-Edge       Layers    Pins
-=========  ========  ======================================================================
-west       M4, M6    vector LSU: intake in the upper 85 um, squash and replay in the lower 120 um
-north      M5, M7    snoop channels (rev A)
-east       M6        snoop channels in rev B, in the same order, over the filter SRAMs
-south      M5, M7    retire and flush, register port, ``clk_core``, ``clk_reg``, resets, scan
-=========  ========  ======================================================================
+The die is 151.362 um wide and 225.180 um tall (34,084 um2), with the core inset by 2.160 um on each side (147.042 x 220.860 um). The outline, the macros and every pin but rev B's snoop pins are the same in both revisions.
 
-The block routes signals on M1 to M7, and M8 and M9 carry its supply grid.
+The four filter SRAMs stand in a column against the east edge of the core, and the four replay SRAMs in a column in the lower part of the west band. Signals route on M1 to M7, and M8 and M9 carry the supply grid. The abstract obstructs every layer from M1 to M9 over the bounding box of the block's shapes, so the top cannot route across the block. That box stops 2.16 um short of the die edge on the one edge without pins, the east edge in rev A and the north edge in rev B, because the core margin there holds no shape. If your router must keep out of the whole outline, add a placement and routing blockage over that strip at the top.
+
+Pins
+----
+
+Every signal pin is 0.5 um deep from the die edge and as wide as its layer's minimum width. Pins on the west and east edges use the horizontal layers M4 and M6, and pins on the north and south edges the vertical layers M5 and M7. Within a group the pins alternate between the two layers, so two neighbours on different layers can stand in the reverse of the bit order by one track (``lsu_ld_valid[3]`` and ``lsu_ld_slot[23]`` below).
+
+The table lists rev A's pins in order along each edge, the west edge from north to south and the north and south edges from west to east. Positions are the pin centres in um from the die's lower-left corner, y on the west and east edges and x on the north and south edges. ``scripts/pin_table.py`` printed the table from run F11's final database.
+
+=====  =============================  =====  ======  ==========  =========
+Edge   Pins, in order                 Count  Layers  First (um)  Last (um)
+=====  =============================  =====  ======  ==========  =========
+west   lsu_ld_valid[0]                1      M4      222.828     222.828
+west   lsu_ld_ready[0]                1      M6      222.480     222.480
+west   lsu_ld_addr[0] to [51]         52     M4/M6   222.156     204.688
+west   lsu_ld_slot[0] to [7]          8      M4/M6   204.348     201.936
+west   lsu_ld_valid[1]                1      M4      201.612     201.612
+west   lsu_ld_ready[1]                1      M6      201.232     201.232
+west   lsu_ld_addr[52] to [103]       52     M4/M6   200.892     183.440
+west   lsu_ld_slot[8] to [15]         8      M4/M6   183.084     180.624
+west   lsu_ld_valid[2]                1      M4      180.348     180.348
+west   lsu_ld_ready[2]                1      M6      179.984     179.984
+west   lsu_ld_addr[104] to [155]      52     M4/M6   179.676     162.192
+west   lsu_ld_slot[16] to [22]        7      M4/M6   161.820     159.804
+west   lsu_ld_valid[3]                1      M4      159.084     159.084
+west   lsu_ld_slot[23]                1      M6      159.056     159.056
+west   lsu_ld_ready[3]                1      M6      158.736     158.736
+west   lsu_ld_addr[156] to [207]      52     M4/M6   158.412     140.944
+west   lsu_ld_slot[24] to [31]        8      M4/M6   140.604     138.256
+west   lsu_squash_valid               1      M4      121.932     121.932
+west   lsu_squash_slot[0] to [7]      8      M4/M6   121.232     118.140
+west   lsu_replay_ready               1      M6      117.648     117.648
+west   lsu_replay_valid[0]            1      M4      117.180     117.180
+west   lsu_replay_addr[0] to [51]     52     M4/M6   116.752     92.652
+west   lsu_replay_slot[0] to [7]      8      M4/M6   92.176      88.860
+west   lsu_replay_valid[1]            1      M6      88.400      88.400
+west   lsu_replay_addr[52] to [103]   52     M4/M6   87.900      63.824
+west   lsu_replay_slot[8] to [15]     8      M4/M6   63.324      60.048
+west   lsu_replay_valid[2]            1      M4      59.580      59.580
+west   lsu_replay_addr[104] to [155]  52     M4/M6   59.088      35.004
+west   lsu_replay_slot[16] to [23]    8      M4/M6   34.512      31.212
+west   lsu_replay_valid[3]            1      M6      30.736      30.736
+west   lsu_replay_addr[156] to [207]  52     M4/M6   30.252      6.160
+west   lsu_replay_slot[24] to [31]    8      M4/M6   5.724       2.384
+north  snoop_l1_line[45] to [0]       46     M5/M7   75.600      93.612
+north  snoop_l1_ready                 1      M7      93.968      93.968
+north  snoop_l1_valid                 1      M5      94.572      94.572
+north  snoop_l2_line[45] to [0]       46     M5/M7   94.800      112.812
+north  snoop_l2_ready                 1      M7      113.168     113.168
+north  snoop_l2_valid                 1      M5      113.580     113.580
+south  rob_retire_valid               1      M5      29.340      29.340
+south  rob_retire_count[0] to [2]     3      M5/M7   29.904      30.928
+south  rob_flush_valid                1      M5      31.452      31.452
+south  rob_flush_slot[0] to [7]       8      M5/M7   31.952      35.436
+south  reg_req                        1      M7      35.920      35.920
+south  reg_write                      1      M5      36.444      36.444
+south  reg_addr[0] to [7]             8      M5/M7   36.880      40.572
+south  reg_wdata[0] to [31]           32     M5/M7   40.912      56.364
+south  reg_ack                        1      M7      56.912      56.912
+south  reg_rdata[0] to [31]           32     M5/M7   57.420      72.912
+south  clk_reg                        1      M5      73.452      73.452
+south  rst_reg_n                      1      M7      73.936      73.936
+south  clk_core                       1      M7      75.152      75.152
+south  rst_core_n                     1      M5      76.188      76.188
+south  scan_en                        1      M5      77.436      77.436
+south  scan_in[0] to [8]              9      M5/M7   77.904      81.936
+south  scan_out[0] to [8]             9      M5/M7   82.428      86.460
+=====  =============================  =====  ======  ==========  =========
+
+The west edge carries 502 pins. Intake takes the upper 85 um, beside the intake lanes, and squash and replay the lower 120 um, beside the replay SRAMs. The snoop pins start one macro halo (2.16 um) west of the filter column, so that the snoop skid buffers sit below them in the north-east corner. The south edge carries the clocks in its middle, with the retire, flush and register ports to the west and the scan ports to the east.
+
+In rev B the 96 snoop pins move to the east edge on M6, in the same order counted from the north-east corner. They run southwards from the top of the core over the top filter SRAM, whose obstructions stop at M4. Every other pin stays where it is in rev A, which the project's rev B check and ``signoff``'s frozen check both hold. ``scripts/pin_table.py`` printed these rows from run B5's final database, whose other rows equal rev A's.
+
+=====  =============================  =====  ======  ==========  =========
+Edge   Pins, in order                 Count  Layers  First (um)  Last (um)
+=====  =============================  =====  ======  ==========  =========
+east   snoop_l2_valid                 1      M6      222.800     222.800
+east   snoop_l2_ready                 1      M6      222.416     222.416
+east   snoop_l2_line[0] to [45]       46     M6      222.032     204.048
+east   snoop_l1_valid                 1      M6      203.600     203.600
+east   snoop_l1_ready                 1      M6      203.216     203.216
+east   snoop_l1_line[0] to [45]       46     M6      203.088     184.848
+=====  =============================  =====  ======  ==========  =========
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, 1.6 um wide at a 21.6 um pitch. The static drop within the block was checked with the feed points on a 40 um bump pitch for each rail, the two rails offset by half a pitch, which is the grid that the top must provide over the block. The 3% drop limit of the requirements is shared between the block and the top, because the two drops add. The block's own static drop at those feed points is 1.19% on VDD and 1.41% on VSS (run F10, 28.4 mW on the sustained workload at TT, an estimate because the SRAMs have typical views only), so the top must hold its own drop to the rest.
+The block has one supply pair, VDD and VSS. Its supply pins are its M9 straps, which run north to south over the whole core, 1.6 um wide. There are seven of each net, VDD centred at x = 8.16 + 21.6 n um and VSS 2 um west of each VDD strap (n = 0 to 6). M8 straps run east to west under them at the same pitch, and the grid reaches down through M7 (10.8 um pitch), M6 and M5 (5.4 um) to the M1 and M2 rails. Each SRAM is reached by M5 straps at 2.7 um over its own M4 supply stripes.
+
+The top must feed the M9 straps at bump sites, not along their length. The block's static drop was computed with feed points on a 40 um bump pitch for each rail, the two rails offset by half a pitch.
+
+======  =================================================  ======
+Rail    Feed points on M9 (x, y in um)                      Count
+======  =================================================  ======
+VDD     x = 8.16, 51.36, 94.56, 137.76; y = 12.16 + 40 m    24 (m = 0 to 5)
+VSS     x = 27.76, 70.96, 114.16; y = 32.16 + 40 m          15 (m = 0 to 4)
+======  =================================================  ======
+
+``scripts/feed_points.py`` wrote these points from the power grid database, and they stand under ``[power]`` in the sign-off settings. If your bumps fall elsewhere, the drop below no longer holds.
+
+The static drop was computed at TT with the power of the sustained workload. The SRAMs' Liberty gives each bank's own power on that workload, and sign-off adds only what it falls short of the stated bank power. The block's total is therefore an estimate.
+
+===================  ==============  ===============  ===============
+Macro                Stated power    Liberty, run F2  Added
+===================  ==============  ===============  ===============
+fakeram7_64x256      2.5 mW a bank   2.11 mW a bank   0.39 mW a bank
+fakeregfile_64x64    1.2 mW a bank   1.09 mW a bank   0.11 mW a bank
+===================  ==============  ===============  ===============
+
+========================  ==========================  ==========================
+Figure                    Rev A (F11)                 Rev B (B5)
+========================  ==========================  ==========================
+Power, workload at TT     28.35 mW, 14.81 mW of it     28.35 mW
+                          in the macros
+Static drop, VDD          1.19% (8.31 mV)             1.19%
+Static drop, VSS          1.41% (9.86 mV), at the     1.41%
+                          bottom filter SRAM
+========================  ==========================  ==========================
+
+The requirements allow 3% per rail for the block and the top together, because the two drops add. The top may therefore use about 1.8% on VDD and 1.6% on VSS at these feed points.
 
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 1,111 ps and ``clk_reg`` at 10 ns, asynchronous to each other. Both enter on the south edge. The block's clock tree is built inside it and balanced to the mean arrival at its registers, and port budgets count from that mean. The block was timed with every input, the clocks included, driven by ``BUFx4_ASAP7_75t_R``. The timing views give the block's insertion delay in their clock-to-output and setup arcs. In run F10 the registers see the following arrivals from the clock pin.
+``clk_core`` runs at 1,111 ps and ``clk_reg`` at 10 ns, asynchronous to each other. Both enter on the south edge. Each clock has its own tree inside the block, balanced to the mean arrival at its registers, and the port budgets count from that mean. The timing views include the insertion delay in their clock-to-output and setup arcs, so you time the block from its clock pins.
 
-==========  ======  ====================  ====================
-Clock       Corner  Mean                  Spread
-==========  ======  ====================  ====================
-clk_core    SS      311.9 ps              260.5 to 337.0 ps
-clk_core    FF      189.3 ps              161.1 to 208.7 ps
-clk_reg     SS      77.5 ps               71.6 to 81.4 ps
-clk_reg     FF      48.1 ps               41.7 to 52.3 ps
-==========  ======  ====================  ====================
+==========  ======  ==========  ====================  ============================
+Clock       Corner  Mean        Spread                Port registers from the mean
+==========  ======  ==========  ====================  ============================
+clk_core    SS      311.9 ps    260.5 to 337.0 ps     33.1 ps at most
+clk_core    TT      233.2 ps                          22.7 ps
+clk_core    FF      189.3 ps    161.1 to 208.7 ps     18.7 ps
+clk_reg     SS      77.5 ps     71.6 to 81.4 ps       5.9 ps
+clk_reg     TT      58.1 ps                           6.1 ps
+clk_reg     FF      48.1 ps     41.7 to 52.3 ps       6.4 ps
+==========  ======  ==========  ====================  ============================
 
+The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` in the functional mode), and 822 port registers on ``clk_core`` and 76 on ``clk_reg`` were held to it. The clock tree is frozen in rev B, so these figures hold for both revisions.
 
-``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through synchronizers inside the block. Their minimum lengths, and what a reset of one domain alone does, are in the specification. Keep the clock of each domain running while its reset is asserted.
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through synchronizers inside the block. Their minimum lengths, and what a reset of one domain alone does, are in the Load-order checker specification, section Clocks, resets and modes. Keep the clock of each domain running while its reset is asserted.
 
 Timing at the top
 -----------------
 
-Every port is constrained from the mean clock arrival inside the block. The budgets are the time that the top may use outside the block, input and output alike.
+Every port is constrained from the mean clock arrival inside the block. A budget is the time that the top may use outside the block, the same for inputs and outputs. Rev A was closed to the first column and rev B to the second, in ``constraints/common.sdc`` selected by the budget revision.
 
-=================  ========  ========
-Interface          Rev A     Rev B
-=================  ========  ========
-LSU (west)         611 ps    722 ps
-snoop              500 ps    556 ps
-retire and flush   444 ps    444 ps
-register port      4.0 ns    4.0 ns
-=================  ========  ========
+=================  ========  ========  =====================================
+Interface          Rev A     Rev B     Ports
+=================  ========  ========  =====================================
+LSU (west)         611 ps    722 ps    ``lsu_*``
+snoop              500 ps    556 ps    ``snoop_*``
+retire and flush   444 ps    444 ps    ``rob_*``
+register port      4.0 ns    4.0 ns    ``reg_*``, on ``clk_reg``
+scan               4.0 ns    4.0 ns    ``scan_*``, 40% of the shift period
+=================  ========  ========  =====================================
 
-Each output was timed with a load of 5 fF. ``lsu_replay_ready`` is the one LSU input that is not registered at its pin. It drives the enable of a clock gate in the same cycle, so its budget is tight, and the top must deliver it early in the cycle.
+Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. That input drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block (+12.0 ps of setup slack at rev B's budget in run B4), and the top must deliver it early in the cycle. The rev B snoop inputs reach their registers across the top filter SRAM and keep 111.8 ps of setup slack at SS and 26.5 ps of hold slack at FF (run B4, each corner in a session of its own).
 
-Scan
-----
+The block's worst setup slack at SS is +3.6 ps, on an internal path (the enable of a window clock gate), and its worst hold slack at FF +4.2 ps, from ``scan_in[0]`` to the first flop of chain 0, in both revisions. The README lists both as weaknesses.
 
-The block has 9 scan chains, 8 on ``clk_core`` and one on ``clk_reg``, with ``scan_in`` and ``scan_out`` bit ``n`` for chain ``n``. ``scan_en`` selects shift in every flop and forces every clock gate on. Shift runs at 100 MHz on both clocks. ``SDFHx1`` has only an inverted output, so each chain inverts the pattern at every flop. The chain order and lengths are written by the flow to ``build/flow/8_stitch_chains.json``.
+The constraints hold these timing exceptions, all in ``constraints/common.sdc``, and no others.
 
-Rev B
------
+============================================  =====================  ==============================================================
+Exception                                     Bound                  Reason
+============================================  =====================  ==============================================================
+max delay, ``clk_reg`` to ``clk_core``        1,111 ps               the held address and data change only at the ``clk_reg`` edge
+                                                                     that raises the request, which takes two ``clk_core`` edges
+                                                                     through its synchronizer before they are sampled
+no hold check, ``clk_reg`` to ``clk_core``                           the synchronized request sets the capture edge
+max delay, ``clk_core`` to ``clk_reg``        10 ns                  the held read data change only at the edge that raises the
+                                                                     acknowledge, which takes two ``clk_reg`` edges to return
+no hold check, ``clk_core`` to ``clk_reg``                           the synchronized acknowledge sets the capture edge
+max delay from ``rst_core_n``                 1,111 ps               a reset one period ahead of an edge stops every transfer at
+                                                                     that edge, because it clears the gates of ready and valid
+no hold check from ``rst_core_n``                                    its release is retimed by the synchronizer
+max delay from ``rst_reg_n``                  10 ns                  as for ``rst_core_n``, on ``reg_ack``
+no hold check from ``rst_reg_n``                                     as for ``rst_core_n``
+============================================  =====================  ==============================================================
 
-Rev B moves the snoop pins from the north edge to the east edge and tightens the LSU and snoop budgets as in the table above. On the east edge the 96 snoop pins lie on M6 in the upper 38.4 um, at 0.4 um a pin, in rev A's order counted from the north-east corner: ``snoop_l2_valid`` nearest the corner, then ``snoop_l2_ready``, ``snoop_l2_line[0]`` to ``[45]`` and the L1 channel likewise. Every other pin, the outline, the supply pins, the RTL, the macros and the clock tree are those of rev A, so the two revisions can share one slot in the core's floorplan, and only the snoop wiring at the top differs. In rev B the snoop inputs reach their registers across the top filter macro. They keep 111.8 ps of setup slack at SS against rev B's 556 ps and 26.5 ps of hold slack at FF (run B4, each corner in a session of its own), so the top sees the same budget as before.
+The max delays ignore clock latency. There is no multicycle path and no false path for setup. Inside the block the clocks cross only in the register port, and ``signoff`` found these crossings in the functional mode, each listed with its scheme.
+
+=================================================  ==============  =========  =====================================================
+From                                               Scheme          Paths      Reason
+=================================================  ==============  =========  =====================================================
+``rst_core_n``, ``rst_reg_n``                      reset           6          released through a two-stage synchronizer in each
+                                                                              domain that they clear
+request and core acknowledge                       synchronizer    2          a four-phase handshake, each direction through a
+                                                                              two-stage synchronizer
+held write, address and write data                 qualified       41         loaded at the edge that raises the request, captured
+                                                                              once the synchronized request arrives
+read data                                          qualified       32         loaded at the edge that raises the acknowledge, taken
+                                                                              at the end of the request
+=================================================  ==============  =========  =====================================================
+
+Every crossing lies inside the block. At the top the two clocks need no relation, and the register port's four-phase handshake (Load-order checker interface specification, section Register port) is the only protocol between them.
+
+Scan and modes
+--------------
+
+The block has two modes. In the functional mode (``func``) ``scan_en`` is 0, every flop takes its functional input and each clock gate follows its enable. In scan shift (``shift``) ``scan_en`` is 1, both clocks run at 10 ns, every chain shifts and every clock gate is forced on. Capture is timed by the functional mode.
+
+There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
+
+=======  ============  ======  ============================================
+Chain    Clock         Flops   First flop
+=======  ============  ======  ============================================
+0        ``clk_core``  815     ``lsu_replay_addr[205]_reg``
+1        ``clk_core``  816     ``u_element_window.bankset[346]_reg``
+2        ``clk_core``  815     ``u_element_window.bankset[1293]_reg``
+3        ``clk_core``  815     ``u_register_port.read_data_q[11]_reg``
+4        ``clk_core``  816     ``access_wdata[11]_reg``
+5        ``clk_core``  816     ``u_element_window.bankset[1271]_reg``
+6        ``clk_core``  815     ``u_squash_select.match_q[48]_reg``
+7        ``clk_core``  816     ``gen_bank[3].u_filter_bank.new_way[28]_reg``
+8        ``clk_reg``   118     ``u_register_port.wdata_pin_q[14]_reg``
+=======  ============  ======  ============================================
+
+No chain crosses a clock. ``SDFHx1`` has only an inverted output, so each flop inverts the pattern, and a chain of odd length delivers it inverted. Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. The scan shift simulation shifted a pattern through all 9 chains (6,642 flops) of each revision's final netlist.
+
+Estimates
+---------
+
+The SRAMs have one Liberty view, at typical conditions, which is used at every corner with a 10% derate on their cell delays (faster by 10% for hold, slower by 10% for setup). These figures rest on it and are estimates:
+
+- every timing arc of the views that starts or ends at an SRAM pin, and the setup and hold slack of the paths into and out of the SRAMs;
+- the clock arrival at the SRAM clock pins, which the tree balances against the SRAMs' own clock-to-output;
+- the power on the workload and the static IR drop, which take the SRAMs' power from their Liberty and the stated bank power.
+
+The kit has no layout for the SRAMs, so the GDS holds them as their LEF abstracts (outline and pins), and DRC and LVS do not look inside them.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials.
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +426,27 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 8,261
      - 47.84%
      - `outline-48.rst`
+   * - F11
+     - rev A at ``6573148`` from a fresh clone to GDS, release sign-off and views, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 37,946, 0
+     - 147.0 x 220.9
+     - 74,316
+     - 8,261
+     - 47.84%
+     - `release-1.0.rst`
+   * - B5
+     - rev B on F11 at ``6573148`` to GDS, release sign-off and views, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 84, 0
+     - 147.0 x 220.9
+     - 74,316
+     - 8,261
+     - 47.84%
+     - `release-1.0.rst`
