@@ -2758,6 +2758,45 @@ module load_order_checker_tb;
     issue(hold, -1, 0);
     drain("errors", 400);
 
+    // The error intake is taken at the edge after a legal one on the same lane, so
+    // both wait in that lane's buffer when the window gives its verdict.
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint z;
+      longint from_edge;
+      begin_case($sformatf("intake error right behind a legal one on lane %0d", lane));
+      settle(10, 200, "errors");
+      hold = add_hold(1);
+      line_x = fresh_line(0, rnd(64));
+      x = add_elem(line_x, 5);
+      z = add_elem(fresh_line(2, rnd(64)), 3);
+      issue(x, (lane + 1) % LANES, 0);
+      wait_performed(x, 40, "errors");
+      wait_cycles(10);
+
+      // Offer the error as soon as the legal element is taken
+      issue(z, lane, 0);
+      wait_performed(z, 40, "errors");
+      offer_bogus(lane, slot_of(x), {line_adr[fresh_line(3, rnd(64))], 6'd1});
+      wait_bogus_taken(lane, "errors");
+      if (edges != ref_last_intake[slot_of(z)] + 1)
+        fail($sformatf("bench: lane %0d took the error intake %0d edges after its legal element",
+                       lane, edges - ref_last_intake[slot_of(z)]));
+      wait_cycles(20);
+      check_error(32'h1, "intake error right behind a legal one");
+
+      // Replay the performed slot, which must keep its own address
+      from_edge = edges;
+      snoop_push(0, line_x, edges + 2, 0);
+      wait_cycles(40);
+      if (first_squash_pos(from_edge) > x)
+        fail($sformatf("errors: the snoop of lane %0d's case did not squash the performed slot", lane));
+      if (ref_st[slot_of(x)] == R_SQ)
+        fail($sformatf("errors: slot %0d was not replayed within 40 cycles", slot_of(x)));
+      clear_error(32'h1, "intake error right behind a legal one");
+      issue(hold, -1, 0);
+      drain("errors", 400);
+    end
+
     begin_case("intake of a squashed slot");
     // the beat of the first word is held on the port, so a slot four words on is squashed and not presented
     begin
