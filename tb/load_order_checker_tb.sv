@@ -1866,6 +1866,24 @@ module load_order_checker_tb;
     if (engine_on && rst_core_n === 1'b0 && reg_req === 1'b1)
       req_in_core_reset++;
 
+  // Arm the replay macros' write clock check
+  // The clock gates stay forced on until the synchronized core reset is
+  // released, two or three edges after rst_core_n rises, so the check starts
+  // at the fourth edge. The count steps at the edge that the model samples,
+  // so that edge itself may go unchecked.
+  int core_released_edges;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)
+      core_released_edges <= 0;
+    else if (core_released_edges < 4)
+      core_released_edges <= core_released_edges + 1;
+
+  // List the inputs, because an always @* never wakes for this package write
+  always @(engine_on or rst_core_n or scan_en or core_released_edges)
+    replay_macro_check::write_clock_checked = engine_on && rst_core_n === 1'b1 && scan_en === 1'b0
+                                              && core_released_edges >= 4;
+
   // ---------------------------------------------------------------
   // Test helpers
 
