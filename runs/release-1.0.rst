@@ -126,8 +126,34 @@ Views
 
 Each revision's views folder (``build/flow/views``, ``build/revb/views``) holds the GDS, the abstract LEF, Liberty at SS, TT and FF, each written in a session of its own, the netlist, a SPEF file for each corner, and the SDC of the ``func`` and ``shift`` modes. The LEF, Liberty and netlist files are byte for byte those that ``make views revb-views`` wrote from F10's and B4's databases, and the SPEF files differ only in their date line. The SDC of each mode and the copy of the GDS are new at the release commit. Rev B's functional SDC carries its own budgets (722 ps on the LSU ports, 556 ps on the snoop ports).
 
-Open and not checked
---------------------
+Bench checks after the release
+------------------------------
 
-- The same five mutants survive in the release run as in the closure run, 3 of 30 and 2 of 20 (README, Open items and weaknesses).
+Release 1.0's mutant draw left five survivors, 3 of 30 and 2 of 20. Commits ``c08e7d3`` and ``2ccb193`` add two bench checks. The errors run now hands an intake error to each lane at the edge right after a legal element and checks that the performed slot is replayed with its own address, which catches mutant 110 (``rtl/intake_lane.sv``, ``new_due_q`` never set), whose lane lets the dropped element's address into the replay bank:
+
+::
+
+    bench: check failed at cycle 1910: replay of slot 12 carries address 180b998f62dc1, its last intake had 48faa7ba8de05
+
+The replay SRAM model now reports a write clock edge without a write, outside reset and scan shift, because the specification gates each replay bank's write clock by its write. That catches mutant 13 (the test enable of replay bank 0's write clock gate inverted) in every run. The specification's section Clocks, resets and modes now also says that the SRAM clock gates are not forced on in reset.
+
+The release clone was then brought to ``2ccb193`` and ran ``make release`` again, at 8 threads on cores 7 to 14. Every flow stage was up to date, because no input of any stage changed, so the run reused F11's and B5's databases and ran every project script and both ``signoff run --release`` again. Both passed, after 58 minutes (3,475 s):
+
+::
+
+    SIGNOFF PASS load_order_checker: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS load_order_checker_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+      mutants/all: pass: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+      mutants/control: pass: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Every other item line of both reports is the same as in the release run, the gate-level runs of the new bench on both netlists among them, and the project scripts' figures and verdicts are those of ``runs/project-checks.csv``. CI passed on a fresh clone of ``d1a12c1``, which holds both checks. Three mutants survive, and no test answers them, because none changes an output that the specifications define:
+
+- 93 (``rtl/replay_engine.sv``, ``|lane_offered`` stuck at 1) changes only the word bits of ``lsu_replay_slot`` in cycles in which no ``lsu_replay_valid`` bit is high. The interface specification gives no value for the slot then. A probe bench that compared every output in every cycle against the unmutated design over all 11 runs found no other difference, and was not committed.
+- 8 (the reset value of the snoop port's compare-valid bit) adds one empty snoop compare after each core reset, which meets only idle entries. The same comparison found no output that differed.
+- 2 (replay bank 3's write enable held high at the macro pin) matters only where the write clock runs without a write, which happens in scan shift alone. The specification gives no rule for the macros' contents in shift.
+
+Not checked
+-----------
+
 - The snoop and ``lsu_replay_ready`` slacks of rev B in sessions of one corner each (+111.8 ps and +12.0 ps at SS, +26.5 ps hold at FF) were measured on B4's database and not again on B5's, whose DEF is the same.
+- The second ``make release`` ran in the release clone, not in a fresh one, and wrote no views, which the bench checks do not change.

@@ -13,7 +13,7 @@ Release 1.0 passes sign-off for both revisions. The figures come from the releas
 | Sustained allocations per cycle | 2.0 or more | 2.000 (bench `test=workload`) | same RTL | met |
 | Snoop-to-squash latency without contention | 8 cycles or fewer | 6, and 8 with contention (bench `test=latency`) | same RTL | met |
 | Testbench on RTL, synthesized and final netlists | all pass | 11 of 11 runs; 22 of 22 gate-level runs | 22 of 22 gate-level runs | met |
-| Mutants, the design's own bench | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same | met |
+| Mutants, the design's own bench | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 28 of 30, 19 of 20 at `2ccb193` | same | met |
 | Coverage | 90% of lines and branches | 846 of 846 lines, 277 of 278 branches | same | met |
 | Equivalence and RTL match of the final netlist | proved | passed | passed | met |
 | Scan chains shift (`scripts/scan_shift.py`) | 9 chains | 9 of 9, 6,642 flops | 9 of 9 | met |
@@ -51,7 +51,7 @@ The release commit is `6573148`. A fresh clone of it, with an empty build folder
 
 `signoff`'s lock check compares the limits with a locked copy kept outside the repository, so it was not applicable in the fresh clone, and it passed for both configurations in the working checkout at the same `signoff/` files.
 
-Rev B's tighter port budgets stand in `signoff/load_order_checker_revb.limits.toml`, which `signoff` merges ahead of the locked limits, so its own sdc check holds rev B to 722 ps and 556 ps. Every project script passed for both revisions, and each bad case failed as it must. The commits after `6573148` add the release record, the integration notes and `scripts/pin_table.py`, which printed the notes' pin tables and is not part of the flow.
+Rev B's tighter port budgets stand in `signoff/load_order_checker_revb.limits.toml`, which `signoff` merges ahead of the locked limits, so its own sdc check holds rev B to 722 ps and 556 ps. Every project script passed for both revisions, and each bad case failed as it must. The commits after `6573148` add the release record, the integration notes, `scripts/pin_table.py`, which printed the notes' pin tables and is not part of the flow, and two bench checks that catch two more mutants. With those checks, `make release` ran again at `2ccb193` in the release clone, reusing every flow stage, and passed for both revisions.
 
 The hand-off of each revision is one folder of views, which `make views` (rev A, `build/flow/views`) and `make revb-views` (rev B, `build/revb/views`) build from the repository: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode. The routed databases stay under `build/flow` and `build/revb` and are not committed. `doc/integration.rst` is the guide for the chip team: outline, pins, supplies and feed points, clocks, budgets, exceptions, scan, and the figures that are estimates.
 
@@ -61,7 +61,7 @@ Nothing is open in `signoff/pending`. These weaknesses stand:
 
 - The timing margins are thin. Setup keeps +3.6 ps at SS, against +10.5 ps in run F8 on the first outline. The worst path is the enable of window group 25's clock gate, from `alloc_seq[29]_reg` through 15 cells that are all SLVT already, so the routed-database stage, which changes only threshold voltages, cannot widen it, and only sizing with new routes could. The next is the replay output gate's enable from `lsu_replay_ready` (+12.0 ps at rev B's budget in a slow-corner session, run B4), and every data endpoint keeps 21 ps or more. Hold keeps +4.2 ps at FF, on the scan link from `scan_in[0]` into `lsu_replay_addr[205]_reg`.
 - The worst slew is 315 ps against the 320 ps limit at SS.
-- Five mutants of `signoff`'s draw survive the bench, within its bars (27 of 30 caught, 18 of 20 in control logic): the reset value of the snoop port's compare-valid bit, the replay engine's present condition (`rtl/replay_engine.sv`, `|lane_offered` stuck at 1), intake lane 3's late-epoch flag (`rtl/intake_lane.sv`, `new_due_q` never set), and two that only change the clocking of replay banks 0 and 3 (a write clock gate's test enable inverted, and a write enable held high at the macro pin). No test answers them yet.
+- Three mutants of `signoff`'s draw survive the bench at `2ccb193`, within its bars (28 of 30 caught, 19 of 20 in control logic): the replay engine's present condition (`rtl/replay_engine.sv`, `|lane_offered` stuck at 1), which changes only `lsu_replay_slot` while no lane is valid, the reset value of the snoop port's compare-valid bit, which adds one empty compare after reset, and replay bank 3's write enable held high at the macro pin, which matters only in scan shift. None changes an output that the specifications define, so no test answers them (`runs/release-1.0.rst`). Release 1.0 itself left five, 27 of 30 and 18 of 20.
 - Power, static IR drop and every timing arc at an SRAM rest on the SRAMs' typical-only Liberty and are estimates (`doc/integration.rst`, section Estimates).
 - Rev B's reroute takes the wires off one scan-enable net before routing (`REVB_UNREACHED_PINS` in `make/revb.mk`), because the router's first pass over the existing wires stopped on one of its pins (`runs/outline-48.rst`). The cause was traced to the router's worker setup, not fixed, and another placement can meet it on another pin.
 - In the flow's two-corner sessions the port budgets' reference register is the one nearest the mean at both corners, while `signoff` picks one per corner. On rev B's worst LSU path in run B3 the two differed by 0.04 ps.
