@@ -227,5 +227,5 @@ Commit ``521a257`` plus the ``make release`` target of the next commit ran ``sig
     PASS  record       23 of 23 items passed
     SIGNOFF PASS load_order_checker_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-This is not the release run: that starts from a fresh clone with an empty build folder, and has not been made.
+This is not the release run, which starts from a fresh clone with an empty build folder. That run was made at commit ``6573148`` as runs F11 and B5 (``release-1.0.rst``).
 
