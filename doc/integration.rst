@@ -157,7 +157,7 @@ Static drop, VSS          1.41% (9.86 mV), at the     1.41%
                           bottom filter SRAM
 ========================  ==========================  ==========================
 
-The requirements allow 3% per rail for the block and the top together, because the two drops add. The top may therefore use about 1.8% on VDD and 1.6% on VSS at these feed points.
+The specification's limit of 3% per rail holds for the block and the top together, because the two drops add. The top may therefore use about 1.8% on VDD and 1.6% on VSS at these feed points.
 
 Clocks and resets
 -----------------
