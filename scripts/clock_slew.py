@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import subprocess
 import sys
@@ -18,7 +19,7 @@ parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC"
                     help="a mode and its constraints, once for each mode")
 parser.add_argument("--parasitics", default="extract", metavar="extract|placement|SPEF",
                     help="extract with the kit's rules (default), estimate from placement, or read a SPEF")
-parser.add_argument("--limit-ps", type=float, default=60.0, help="slew limit at TT")
+parser.add_argument("--limit-ps", type=float, default=60.0, help="slew limit at every corner and mode")
 parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_OUT", "build/flow"), "lib"))
 parser.add_argument("--macro-libs", nargs="*", default=None)
 parser.add_argument("--out", required=True, help="work folder under build/")
@@ -57,6 +58,8 @@ if not os.path.isfile(args.odb):
 modes = []
 for entry in args.mode:
     name, _, sdc = entry.partition("=")
+    if not name or name in [mode for mode, _ in modes]:
+        fail(f"mode {entry}: every mode needs its own name")
     if not sdc or not os.path.isfile(sdc):
         fail(f"mode {entry}: no constraints file")
     modes.append((name, os.path.abspath(sdc)))
@@ -144,9 +147,13 @@ for mode, sdc in modes:
         for line in text.splitlines():
             if line.startswith("SLEW "):
                 fields = line.split()
-                if len(fields) != 4:
+                try:
+                    slew = float(fields[3])
+                except (IndexError, ValueError):
+                    slew = math.nan
+                if len(fields) != 4 or math.isnan(slew):
                     fail(f"unparsed line in {mode}_{corner}.log: {line}")
-                pins.append((float(fields[3]), fields[1], fields[2]))
+                pins.append((slew, fields[1], fields[2]))
         counted = [line for line in text.splitlines() if line.startswith("SLEW_PINS ")]
         lost = [line.split()[1] for line in text.splitlines() if line.startswith("SLEW_MISSING ")]
         if lost:
@@ -155,26 +162,32 @@ for mode, sdc in modes:
             fail(f"{mode} at {corner}: no clock pin found or the count does not match")
         results[(mode, corner)] = sorted(pins, reverse=True)
 
-# Report the worst pins and judge TT
-over = 0
+# Write every pin
+limit = f"{args.limit_ps:g}"
 with open(os.path.join(args.out, "clock_slew.tsv"), "w") as handle:
     handle.write("mode\tcorner\tpin\tcell\tslew_ps\n")
-    for (mode, corner), pins in sorted(results.items()):
-        for slew, pin, cell in pins:
-            handle.write(f"{mode}\t{corner}\t{pin}\t{cell}\t{slew:.1f}\n")
-for (mode, corner), pins in sorted(results.items()):
-    worst = pins[0][0]
-    judged = corner == "TT"
-    failing = [pin for pin in pins if pin[0] > args.limit_ps] if judged else []
-    over += len(failing)
-    verdict = ("FAIL" if failing else "PASS") if judged else "report"
-    print(f"clock_slew: {mode} {corner}: {len(pins)} clock pins, worst {worst:.1f} ps"
-          f"{f', {len(failing)} over {args.limit_ps:.0f} ps' if judged else ''}  {verdict}")
-    for slew, pin, cell in pins[:WORST_SHOWN]:
-        print(f"    {slew:7.1f} ps  {pin} ({cell})")
-    print(f"FIGURE clock_slew_{mode}_{corner}_ps {worst:.1f}" + (f" <={args.limit_ps:.0f}" if judged else ""))
+    for mode, _ in modes:
+        for corner in CORNERS:
+            for slew, pin, cell in results[(mode, corner)]:
+                handle.write(f"{mode}\t{corner}\t{pin}\t{cell}\t{slew:.1f}\n")
+
+# Judge every mode at every corner
+over = []
+for mode, _ in modes:
+    for corner in CORNERS:
+        pins = results[(mode, corner)]
+        worst = pins[0][0]
+        failing = [pin for pin in pins if pin[0] > args.limit_ps]
+        verdict = "FAIL" if failing else "PASS"
+        print(f"clock_slew: {mode} {corner}: {len(pins)} clock pins, worst {worst:.1f} ps, "
+              f"{len(failing)} over {limit} ps  {verdict}")
+        for slew, pin, cell in pins[:WORST_SHOWN]:
+            print(f"    {slew:7.1f} ps  {pin} ({cell})")
+        print(f"FIGURE clock_slew_{mode}_{corner}_ps {worst:.1f} <={limit}")
+        if failing:
+            over.append(f"{mode} {corner} ({len(failing)} pins)")
 
 if over:
-    fail(f"{over} clock pins over {args.limit_ps:.0f} ps at TT")
-print(f"clock_slew: every clock pin within {args.limit_ps:.0f} ps at TT in {len(modes)} modes")
+    fail(f"clock pins over {limit} ps in {', '.join(over)}")
+print(f"clock_slew: every clock pin within {limit} ps at {', '.join(CORNERS)} in {len(modes)} modes")
 print("clock_slew: PASS")

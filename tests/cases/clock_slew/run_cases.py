@@ -3,6 +3,7 @@
 
 import glob
 import os
+import re
 import subprocess
 import sys
 
@@ -11,10 +12,14 @@ SCRIPT = os.path.join(HERE, "..", "..", "..", "scripts", "clock_slew.py")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 out = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else "build/clock_slew/cases")
 
-# Each case: flops, buffers that share them, whether the script must pass
+# Each case: flops, buffers that share them, the corners that must fail
+# The four branch buffers of loaded_branches drive 24 flops each. They stay near 50 ps at TT and
+# rise above 60 ps only at SS, so the case fails at the slow corner alone.
+CORNERS = ["SS", "TT", "FF"]
 CASES = [
-    ("buffered_tree", 32, 4, True),
-    ("one_small_buffer", 160, 0, False),
+    ("buffered_tree", 32, 4, []),
+    ("one_small_buffer", 160, 0, ["SS", "TT", "FF"]),
+    ("loaded_branches", 96, 4, ["SS"]),
 ]
 
 
@@ -40,7 +45,7 @@ def netlist(flops, branches):
 
 
 failed = 0
-for name, flops, branches, passes in CASES:
+for name, flops, branches, failing in CASES:
     folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
 
@@ -73,11 +78,18 @@ for name, flops, branches, passes in CASES:
                              "--mode", f"case={folder}/case.sdc", "--parasitics", "placement", "--macro-libs",
                              "--out", folder], capture_output=True, text=True)
     verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "(no output)"
-    good = (result.returncode == 0 and verdict == "clock_slew: PASS") if passes else \
-        (result.returncode == 1 and verdict == "clock_slew: FAIL" and "over 60 ps at TT" in result.stdout)
-    print(f"[{name}] {'ok' if good else 'FAIL'}: exit {result.returncode}, {verdict}", flush=True)
+    corners = {}
     for line in result.stdout.splitlines():
-        if " TT: " in line:
+        match = re.match(r"^clock_slew: case (\w+): .* (PASS|FAIL)$", line)
+        if match:
+            corners[match.group(1)] = match.group(2)
+    expected = {corner: "FAIL" if corner in failing else "PASS" for corner in CORNERS}
+    overall = "FAIL" if failing else "PASS"
+    good = result.returncode == (1 if failing else 0) and verdict == f"clock_slew: {overall}" and corners == expected
+    wanted = f"FAIL at {' '.join(failing)}" if failing else "PASS"
+    print(f"[{name}] {'ok' if good else 'FAIL'}: exit {result.returncode}, {verdict}, expected {wanted}", flush=True)
+    for line in result.stdout.splitlines():
+        if line.startswith("clock_slew: case "):
             print(f"    {line}")
     if not good:
         print(result.stdout + result.stderr)
