@@ -89,14 +89,15 @@ scan: pins
 
 place: scan
 	@$(STAMP) $(FLOW_OUT)/7_place.stamp --log $(LOG)/7_place.log \
-	  --inputs flow/place.tcl $(OPENROAD_INPUTS) $(FLOW_OUT)/6_scan.odb $(PLACE_SDC) /opt/signoff/sdc.tcl \
+	  --inputs flow/place.tcl $(OPENROAD_INPUTS) $(PLACE_LAYER_RC) $(FLOW_OUT)/6_scan.odb $(PLACE_SDC) constraints/common.sdc \
+	    /opt/signoff/sdc.tcl \
 	  --prefixes PLACE_ SYNTH_TIE $(OPENROAD_VARS) \
 	  --outputs $(FLOW_OUT)/7_place.odb -- $(OPENROAD) flow/place.tcl
 
 place-report: place
 	@$(STAMP) $(FLOW_OUT)/7_place_report.stamp --log $(LOG)/7_place_report.log \
-	  --inputs flow/place_report.tcl flow/layout_image.py $(OPENROAD_INPUTS) $(FLOW_OUT)/7_place.odb \
-	    $(PLACE_SDC) /opt/signoff/sdc.tcl \
+	  --inputs flow/place_report.tcl flow/layout_image.py $(OPENROAD_INPUTS) $(PLACE_LAYER_RC) $(FLOW_OUT)/7_place.odb \
+	    $(PLACE_SDC) constraints/common.sdc /opt/signoff/sdc.tcl \
 	  --prefixes PLACE_ $(OPENROAD_VARS) --tools "klayout -v" \
 	  --outputs $(FLOW_OUT)/7_place.rpt $(FLOW_OUT)/7_place.png \
 	  -- sh -c '$(OPENROAD) flow/place_report.tcl && \
@@ -114,7 +115,7 @@ stitch: place
 	  --outputs $(FLOW_OUT)/8_stitch.odb $(FLOW_OUT)/8_stitch_chains.json -- $(OPENROAD_PYTHON) flow/stitch.py
 
 # Both corners, for the stages from the clock tree on
-ROUTE_INPUTS = $(OPENROAD_INPUTS) flow/timing.tcl $(LIBS_FF) $(PLACE_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
+ROUTE_INPUTS = $(OPENROAD_INPUTS) $(PLACE_LAYER_RC) flow/timing.tcl $(LIBS_FF) $(PLACE_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
 
 cts: stitch
 	@$(STAMP) $(FLOW_OUT)/9_cts.stamp --log $(LOG)/9_cts.log \

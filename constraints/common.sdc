@@ -16,10 +16,22 @@ if {![info exists ::budget_rev]} {
 if {$::budget_rev ni {A B}} {
     error "constraints: ::budget_rev is '$::budget_rev', and must be A or B"
 }
+
+# Check the speed grade
+if {![info exists ::speed_grade]} {
+    set ::speed_grade 900
+}
+if {$::speed_grade ni {900 950}} {
+    error "constraints: ::speed_grade is '$::speed_grade', and must be 900 or 950"
+}
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # Clock clk_core
-set core_period [dict get {func 1111 shift 10000} $::sdc_mode]
+if {$::sdc_mode eq "func"} {
+    set core_period [dict get {900 1111 950 1052} $::speed_grade]
+} else {
+    set core_period 10000
+}
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -63,11 +75,18 @@ set_load 5 [all_outputs]
 set_case_analysis [dict get {func 0 shift 1} $::sdc_mode] [get_ports scan_en]
 
 # Port budgets in ps, input and output alike
-if {$::sdc_mode eq "func"} {
-    set port_budget(lsu)   [dict get {A 611 B 722} $::budget_rev]  ;# vector LSU
-    set port_budget(snoop) [dict get {A 500 B 556} $::budget_rev]  ;# snoop channels
-    set port_budget(rob)   444                                     ;# retire and flush
-    set port_budget(reg)   4000                                    ;# register port
+# The 950 MHz grade keeps the shares of the period that the 900 MHz budgets
+# give: LSU 55% in rev A and 65% in rev B, snoop 45% and 50%, retire 40%.
+if {$::sdc_mode eq "func" && $::speed_grade == 900} {
+    set port_budget(lsu)   [dict get {A 611 B 722} $::budget_rev]      ;# vector LSU
+    set port_budget(snoop) [dict get {A 500 B 556} $::budget_rev]      ;# snoop channels
+    set port_budget(rob)   444                                         ;# retire and flush
+    set port_budget(reg)   4000                                        ;# register port
+} elseif {$::sdc_mode eq "func"} {
+    set port_budget(lsu)   [dict get {A 578.6 B 683.8} $::budget_rev]  ;# vector LSU
+    set port_budget(snoop) [dict get {A 473.4 B 526.0} $::budget_rev]  ;# snoop channels
+    set port_budget(rob)   420.8                                       ;# retire and flush
+    set port_budget(reg)   4000                                        ;# register port
 } else {
     set port_budget(lsu)   [expr {0.40 * $core_period}]
     set port_budget(snoop) [expr {0.40 * $core_period}]

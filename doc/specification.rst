@@ -225,7 +225,7 @@ Both clocks enter on the south edge. The clock tree is built in the flow, and it
 
 * The ``clk_core`` port wire gets a chain of ``BUFx12_ASAP7_75t_L``, one every 40 um, up to the tree root. Every sink shares it, so it adds latency and no skew.
 * The tree builder makes one tree for each gated net and balances the gated branches against the free ones with delay buffers. Leaf buffers take up to 16 sinks within 30 um, and the clock gates are clustered 4 within 30 um. The builder puts a buffer every 50 um along its branches.
-* The SRAM clock gates (``ICGx8DC_ASAP7_75t_R``, because a macro clock pin takes 25 fF) are taken off the tree before it is built and hung on the register tree afterwards. Each gate gets a ``BUFx8_ASAP7_75t_L`` of its own beside the driver of the tree net, within 60 um, whose arrival brings the macro pin nearest the mean arrival at the registers, and each macro clock pin is driven by a ``BUFx16f_ASAP7_75t_L`` beside it.
+* The SRAM clock gates (``ICGx8DC_ASAP7_75t_R``, because a macro clock pin takes 25 fF) are taken off the tree before it is built and hung on the register tree afterwards. Each gate gets a ``BUFx8_ASAP7_75t_L`` of its own beside the driver of the tree net whose arrival brings the macro pin nearest the mean arrival at the registers, and each macro clock pin is driven by a ``BUFx16f_ASAP7_75t_L`` beside it. The search starts within 60 um of the gate and widens to 120, 240 and 480 um until a net brings the pin within 15 ps of the mean. The delay from the tree net to the macro pin is measured at each choice and predicted for the next one from a line through the measured points, because it grows with the distance. The wire from the buffer to the gate gets a ``BUFx8_ASAP7_75t_L`` repeater every 50 um.
 * A port register that arrives more than 25 ps from the mean is moved to a leaf near the mean, because port budgets count from the mean.
 * Trunk nets keep the minimum width and are spaced at 72 nm. The kit's width tables allow only the minimum and five times the minimum on M4 to M7, so a double width is not used.
 
@@ -294,6 +294,35 @@ port in shift      40%       40%
 =================  ========  ========  ============================
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with TT for power and IR drop. Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells. ``signoff`` has no figure for the threshold-voltage share, so the project's floorplan check (``scripts/check_floorplan.py``) holds this limit.
+
+Speed grades
+------------
+
+The core ships in two speed grades, 900 MHz and 950 MHz, and each revision has one layout that is signed off at both. The top floorplan therefore keeps one slot, one outline and one set of pins for both grades.
+
+=========  ==========  ====================  ====================  =========  =============
+Grade      Period      LSU, rev A / rev B    snoop, rev A / rev B  retire     register port
+=========  ==========  ====================  ====================  =========  =============
+900 MHz    1,111 ps    611 / 722 ps          500 / 556 ps          444 ps     4.0 ns
+950 MHz    1,052 ps    578.6 / 683.8 ps      473.4 / 526.0 ps      420.8 ps   4.0 ns
+=========  ==========  ====================  ====================  =========  =============
+
+The 950 MHz grade keeps the 900 MHz budgets' shares of the period (LSU 55% and 65%, snoop 45% and 50%, retire 40%). ``clk_reg``, scan shift, the uncertainties, the corners and every other limit are those of the 900 MHz grade. The constraints select the grade with ``::speed_grade`` (900 by default, or 950) beside ``::budget_rev``.
+
+The flow implements both revisions at 950 MHz with the rev B budgets, the tightest of the four sets. A path that meets 950 MHz keeps the following margin at 900 MHz:
+
+==========================  ===================  ===================  ==========
+Path                        Inside at 950 MHz    Inside at 900 MHz    Margin
+==========================  ===================  ===================  ==========
+register to register        1,052 ps             1,111 ps             59 ps
+LSU port, rev B             368.2 ps             389 ps               20.8 ps
+LSU port, rev A             473.4 ps             500 ps               26.6 ps
+snoop port, rev B           526.0 ps             555 ps               29.0 ps
+snoop port, rev A           578.6 ps             611 ps               32.4 ps
+retire port                 631.2 ps             667 ps               35.8 ps
+==========================  ===================  ===================  ==========
+
+Hold does not depend on the period, so both grades share their hold margins.
 
 Rev B
 -----

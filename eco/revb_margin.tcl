@@ -27,6 +27,7 @@ annotate
 # the reference register that sign-off picks.
 set ::clock_tree_built 1
 set ::budget_rev B
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 
 # Hold slack of the paths through one pin, worst of both corners

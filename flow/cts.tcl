@@ -10,12 +10,14 @@ set report_file [open $out/9_cts.rpt w]
 
 # Read the functional constraints before the tree
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 
 # Set wire parasitics and the allowed cells
 # Clock wires are estimated on the layer that carries the trunk, because the
 # kit's default clock resistance is that of the thin lower layers.
 source $::env(KIT_RC)
+source $::env(PLACE_LAYER_RC)
 set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(CTS_DONT_USE)
@@ -130,11 +132,14 @@ set register_mean [register_mean_latency clk_core slow]
 report_line [format "register mean latency clk_core slow %.1f ps" $register_mean]
 
 # Hang the SRAM clock gates on the register tree
-# Each gate takes the tree net, within reach of the gate and below the net
-# that clocked it before, whose arrival plus the gate's own delay to its
-# macro pin comes nearest to the register mean. A gate never lands behind
-# another clock gate. The gate delay is guessed for the first choice, then
-# measured and the choice made again, twice.
+# Each gate takes the tree net, below the net that clocked it before, whose
+# arrival plus the gate's own delay to its macro pin comes nearest to the
+# register mean. A gate never lands behind another clock gate. The gate
+# delay is guessed for the first choice, then measured and the choice made
+# again, twice. The search starts within reach of the gate and widens until
+# a net lands within the tolerance. In run F11 the nets within 60 um of
+# filter bank 0's gate were all late leaves, and its macro pin stayed
+# 106 ps after the register mean at SS.
 set tree_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -144,27 +149,60 @@ foreach net [$block getNets] {
     lassign [[$driver getInst] getLocation] x y
     lappend tree_nets [list $net [tree_root $net] $x $y [clock_latency $driver_pin slow]]
 }
-proc best_tree_net {gate root target} {
+proc best_tree_net {gate root name} {
     lassign [$gate getLocation] gate_x gate_y
-    set reach [dbu $::env(CTS_GATE_REACH)]
     set best ""
-    foreach pass {near any} {
+    foreach scale {1 2 4 8} {
+        set reach [dbu [expr {$scale * $::env(CTS_GATE_REACH)}]]
         foreach entry $::tree_nets {
             lassign $entry net net_root x y arrival
             if {$net_root ne $root} continue
             set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            if {$pass eq "near" && $distance > $reach} continue
-            set error [expr {abs($arrival - $target)}]
-            if {$pass eq "any"} {
-                set error [expr {$error + [microns $distance]}]
-            }
+            if {$distance > $reach} continue
+            set latency [expr {$arrival + [gate_delay $name [microns $distance]]}]
+            set error [expr {abs($latency - $::register_mean)}]
             if {$best eq "" || $error < [lindex $best 1]} {
                 set best [list $entry $error $distance]
             }
         }
-        if {$best ne ""} break
+        if {$best ne "" && [lindex $best 1] <= $::env(CTS_GATE_TOLERANCE)} break
     }
     return $best
+}
+
+# Predict a gate's delay from its tree net to its macro pin
+# The buffer drives the wire across to the gate, so the delay grows with the
+# distance. Each measured choice adds a point, and a line through the points
+# gives the delay at another distance. With one point, or points too close
+# together, the line takes the kit's wire delay for its slope.
+set gate_points {}
+proc gate_delay {name distance} {
+    set slope $::env(CTS_GATE_WIRE_DELAY)
+    if {![dict exists $::gate_points $name]} {
+        return [expr {$::env(CTS_GATE_DELAY) + $slope * $distance}]
+    }
+    set points [dict get $::gate_points $name]
+    set count [llength $points]
+    set sum_d 0.0
+    set sum_t 0.0
+    foreach point $points {
+        lassign $point d t
+        set sum_d [expr {$sum_d + $d}]
+        set sum_t [expr {$sum_t + $t}]
+    }
+    set mean_d [expr {$sum_d / $count}]
+    set mean_t [expr {$sum_t / $count}]
+    set spread 0.0
+    set product 0.0
+    foreach point $points {
+        lassign $point d t
+        set spread [expr {$spread + ($d - $mean_d) ** 2}]
+        set product [expr {$product + ($d - $mean_d) * ($t - $mean_t)}]
+    }
+    if {$spread > 100.0 * $count} {
+        set slope [expr {max(0.0, $product / $spread)}]
+    }
+    return [expr {$mean_t + $slope * ($distance - $mean_d)}]
 }
 
 # Drive each macro clock pin from a buffer beside it
@@ -189,14 +227,12 @@ proc connect_macro_pin {iterm gate_net} {
 
 # Give each SRAM clock gate a buffer of its own
 # The buffer stands beside the driver of the chosen tree net, so that the
-# wire across to the gate hangs on the buffer. Run F3 had those wires on leaf
+# wire across to the gate hangs on the buffer and its repeaters. Run F3 had those wires on leaf
 # nets of the gate tree, and their pins reached 76 ps of slew at SS.
-set gate_delay {}
 set gate_buffer {}
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_BUFFER)]
 set index 0
 dict for {name entry} $macro_gates {
-    dict set gate_delay $name $::env(CTS_GATE_DELAY)
     lassign $entry gate clock_net pins
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set buffer_net [odb::dbNet_create $block clknet_macro_$index]
@@ -206,10 +242,54 @@ dict for {name entry} $macro_gates {
     dict set gate_buffer $name $buffer
     incr index
 }
-foreach pass {guess measured final} {
+
+# Repeat the wire from a gate's buffer to the gate
+# A gate can land on a net far up the tree. A single BUFx8 across 164 um
+# gave 165 ps of slew at the gate in a trial, so the wire gets a repeater
+# at every buffer distance of the tree.
+set repeaters {}
+set repeater_index 0
+proc link_gate {name gate buffer} {
+    set block [ord::get_db_block]
+    if {[dict exists $::repeaters $name]} {
+        set nets {}
+        foreach inst [dict get $::repeaters $name] {
+            lappend nets [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+        }
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+    }
+    set clock_iterm [$gate findITerm CLK]
+    $clock_iterm disconnect
+    set from [[$buffer findITerm Y] getNet]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]
+    set count [expr {int($distance / [dbu $::env(CTS_BUFFER_DISTANCE)])}]
+    set chain {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set inst [odb::dbInst_create $block $::buffer_master clkbuf_macro_link_$::repeater_index]
+        set net [odb::dbNet_create $block clknet_macro_link_$::repeater_index]
+        incr ::repeater_index
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $from
+        [$inst findITerm Y] connect $net
+        $inst setLocation [expr {round($buffer_x + $fraction * ($gate_x - $buffer_x))}] \
+            [expr {round($buffer_y + $fraction * ($gate_y - $buffer_y))}]
+        $inst setPlacementStatus PLACED
+        lappend chain $inst
+        set from $net
+    }
+    $clock_iterm connect $from
+    dict set ::repeaters $name $chain
+}
+foreach pass {guess measured refined final} {
     dict for {name entry} $macro_gates {
         lassign $entry gate clock_net pins
-        set best [best_tree_net $gate [tree_root $clock_net] [expr {$register_mean - [dict get $gate_delay $name]}]]
+        set best [best_tree_net $gate [tree_root $clock_net] $name]
         if {$best eq ""} {
             error "no tree net below [$clock_net getName] for the macro clock gate $name"
         }
@@ -222,6 +302,7 @@ foreach pass {guess measured final} {
         $clock_iterm connect $tree_net
         $buffer setLocation [lindex $best 0 2] [lindex $best 0 3]
         $buffer setPlacementStatus PLACED
+        link_gate $name $gate $buffer
         if {$pass eq "guess"} {
             foreach {iterm net} $pins {
                 connect_macro_pin $iterm $net
@@ -235,7 +316,7 @@ foreach pass {guess measured final} {
         lassign [lindex [dict get $chosen $name] 0] best_entry error distance
         set macro_pin [string map {\\ ""} "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"]
         set latency [clock_latency $macro_pin slow]
-        dict set gate_delay $name [expr {$latency - [lindex $best_entry 4]}]
+        dict lappend gate_points $name [list [microns $distance] [expr {$latency - [lindex $best_entry 4]}]]
         dict lappend tried $name [list [expr {abs($latency - $register_mean)}] [lindex $best_entry 0] \
             [lindex $best_entry 2] [lindex $best_entry 3]]
         report_line [format "macro clock gate %s (%s) on %s, %.1f um away, %s %.1f ps, %+.1f ps from the register mean" \
@@ -255,6 +336,7 @@ dict for {name entry} $macro_gates {
         $clock_iterm disconnect
         $clock_iterm connect $best_net
         $buffer setLocation $best_x $best_y
+        link_gate $name $gate $buffer
     }
 }
 estimate_parasitics -placement

@@ -33,6 +33,7 @@ annotate
 # the rev B database of run C1, and every port path read 9.3 ps off.
 set ::clock_tree_built 1
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 report_slack "routed"

@@ -33,6 +33,7 @@ read_spef -corner fast $out/13_final.spef
 # at_mean_arrival picks its reference register from the delays of that moment.
 set ::clock_tree_built 1
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 

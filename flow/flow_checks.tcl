@@ -19,6 +19,7 @@ proc result {item passed figure} {
 # exist, and the reader says so for a port, pin, cell, net or clock that
 # matches nothing.
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 sta::redirect_string_begin
 set read_error [catch {read_sdc $::env(PLACE_SDC)} message]
 set sdc_text [sta::redirect_string_end]

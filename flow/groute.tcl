@@ -11,6 +11,12 @@ set report_file [open $out/10_groute.rpt w]
 # Estimate wires with the kit's layer values
 source $::env(KIT_RC)
 
+# Take the wire values fitted from extraction
+# The kit's capacitance reads 20 to 35% low on M4, M6 and M7, where coupling
+# dominates, and in run F11 global route read 70 ps better than the routed
+# database. The fit is written by scripts/fit_layer_rc.py.
+source $::env(PLACE_LAYER_RC)
+
 # Set the layers and their adjustments
 # M2 and M3 carry the pin access of every cell and fill up first, so global
 # routing keeps more of their tracks in reserve than of the upper layers.
@@ -30,6 +36,7 @@ estimate_parasitics -global_routing
 # reference register from the clock delays of that moment.
 set ::clock_tree_built 1
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 

@@ -6,10 +6,14 @@ read_slow_liberty
 
 # Read the constraints with the tighter rev B port budgets
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 
 # Set wire parasitics and the allowed cells
+# The kit's layer values are replaced by those fitted from extraction, as in
+# global route.
 source $::env(KIT_RC)
+source $::env(PLACE_LAYER_RC)
 set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 set_dont_use $::env(PLACE_DONT_USE)
 

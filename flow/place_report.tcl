@@ -4,8 +4,10 @@ source flow/common.tcl
 read_db $out/7_place.odb
 read_slow_liberty
 set ::budget_rev $::env(PLACE_BUDGET_REV)
+set ::speed_grade $::env(PLACE_SPEED_GRADE)
 read_sdc $::env(PLACE_SDC)
 source $::env(KIT_RC)
+source $::env(PLACE_LAYER_RC)
 set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 estimate_parasitics -placement
 

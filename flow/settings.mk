@@ -17,7 +17,7 @@ export KIT_MACROS = fakeram7_64x256 fakeregfile_64x64
 
 # Synthesis
 export SYNTH_PARAMETERS =
-export SYNTH_CLOCK_PS = 1111
+export SYNTH_CLOCK_PS = 1052
 export SYNTH_DONT_USE = *x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 export SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
@@ -63,8 +63,12 @@ export PINS_DEPTH = 0.5
 export SCAN_ENABLE_PORT = scan_en
 
 # Placement
+# Implement at the 950 MHz grade with the rev B budgets, so that one layout
+# of each revision signs off at both grades.
 export PLACE_SDC = constraints/func.sdc
 export PLACE_BUDGET_REV = B
+export PLACE_SPEED_GRADE = 950
+export PLACE_LAYER_RC = flow/layer_rc.tcl
 export PLACE_DENSITY = 0.60
 export PLACE_SIGNAL_LAYERS = M2-M7
 export PLACE_CLOCK_LAYERS = M4-M7
@@ -109,7 +113,9 @@ export CTS_MACRO_PIN_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_ROOT_WIRE_LENGTH = 40
 export CTS_PORT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_GATE_REACH = 60
+export CTS_GATE_TOLERANCE = 15
 export CTS_GATE_DELAY = 40
+export CTS_GATE_WIRE_DELAY = 0.6
 export CTS_PORT_TOLERANCE = 25
 
 # Global route

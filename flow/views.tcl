@@ -29,15 +29,16 @@ read_spef $spef
 # which makes the top read hold from this block better than it is.
 set ::clock_tree_built 1
 set ::budget_rev $::env(VIEW_BUDGET_REV)
+set ::speed_grade $::env(VIEW_SPEED_GRADE)
 set ::timing_view 1
 read_sdc constraints/func.sdc
 
 # Write the timing view
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-    $views/$::env(DESIGN)_$corner.lib
+set view_name $::env(DESIGN)_$::speed_grade\_$corner
+write_timing_model -library_name $view_name -cell_name $::env(DESIGN) $views/$view_name.lib
 
 # Write the corner-free views once
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $::speed_grade == 900} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
     write_verilog $views/$::env(DESIGN).v
 }

@@ -1,10 +1,11 @@
 # Sign-off runs and continuous integration
 
 SIGNOFF_CONFIG = signoff/load_order_checker.toml
+GRADE_CONFIG = signoff/load_order_checker_950.toml
 SIGNOFF_OUT = build/signoff-runs
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_CHAINS = $(FLOW_OUT)/8_stitch_chains.json
-SIGNOFF_STEPS = signoff-full signoff-scan-shift signoff-fourstate signoff-floorplan signoff-clock-slew signoff-cases
+SIGNOFF_STEPS = signoff-full signoff-grade-full signoff-scan-shift signoff-fourstate signoff-floorplan signoff-clock-slew signoff-cases
 
 .PHONY: ci signoff-function signoff-early signoff $(SIGNOFF_STEPS)
 
@@ -13,10 +14,15 @@ signoff-function:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/function
 
-# Constraints and taps on the placed database
+# Constraints and taps on the placed database, for each configuration
+EARLY_CONFIGS = $(SIGNOFF_CONFIG) $(GRADE_CONFIG) $(REVB_CONFIG) $(REVB_GRADE_CONFIG)
 signoff-early: place
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/7_place.odb --out $(SIGNOFF_OUT)/early
+	@status=0; for config in $(EARLY_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  echo "signoff-early: $$name"; \
+	  signoff run $$config --early $(FLOW_OUT)/7_place.odb --out $(SIGNOFF_OUT)/early-$$name || status=1; \
+	done; exit $$status
 
 # Every check and script on the final database
 # Each step runs even when one before it failed. The table of figures is
@@ -29,9 +35,9 @@ SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git sta
 signoff: gds revb-gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; python3 scripts/ci_steps.py $(ALL_SIGNOFF_STEPS) || status=1; \
-	python3 scripts/signoff_table.py --report $(SIGNOFF_OUT)/full/report.json --report $(SIGNOFF_OUT)/revb/report.json \
+	python3 scripts/signoff_table.py $(foreach run,full full-950 revb revb-950,--report $(SIGNOFF_OUT)/$(run)/report.json) \
 	  --out runs/project-checks.csv --commit '$(SIGNOFF_COMMIT)' \
-	  --logs $(foreach step,$(filter-out signoff-full signoff-revb-full,$(ALL_SIGNOFF_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) \
+	  --logs $(foreach step,$(filter-out $(SIGNOFF_RUNS),$(ALL_SIGNOFF_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) \
 	  || status=1; \
 	exit $$status
 
@@ -40,11 +46,19 @@ signoff: gds revb-gds
 # that moves the figures, run with SIGNOFF_RECORD=--record to write the file
 # anew, and commit it.
 SIGNOFF_RECORD ?=
-signoff-full:
+SIGNOFF_RUNS = signoff-full signoff-grade-full signoff-revb-full signoff-revb-grade-full
+define run_signoff
 	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
+	@signoff run $(1) $(2) --out $(SIGNOFF_OUT)/$(3) 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi
+endef
+
+signoff-full:
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_RECORD),full)
+
+signoff-grade-full:
+	$(call run_signoff,$(GRADE_CONFIG),$(SIGNOFF_RECORD),full-950)
 
 # Shift a pattern through every chain of the final netlist
 signoff-scan-shift:
@@ -93,26 +107,27 @@ ci:
 # open. --release does not go with --record, so the figures are recorded
 # by make signoff SIGNOFF_RECORD=--record before a release, and the record
 # check of the release runs compares them.
-RELEASE_STEPS = $(filter-out signoff-full signoff-revb-full,$(ALL_SIGNOFF_STEPS)) signoff-release signoff-revb-release
-.PHONY: release signoff-release signoff-revb-release
-release: gds revb-gds
+RELEASE_RUNS = signoff-release signoff-grade-release signoff-revb-release signoff-revb-grade-release
+RELEASE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(ALL_SIGNOFF_STEPS)) $(RELEASE_RUNS)
+.PHONY: release $(RELEASE_RUNS)
+release: gds revb-gds views revb-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; python3 scripts/ci_steps.py $(RELEASE_STEPS) || status=1; \
-	python3 scripts/signoff_table.py --report $(SIGNOFF_OUT)/release/report.json \
-	  --report $(SIGNOFF_OUT)/revb-release/report.json --out $(SIGNOFF_OUT)/release-checks.csv \
-	  --commit '$(SIGNOFF_COMMIT)' \
-	  --logs $(foreach step,$(filter-out signoff-release signoff-revb-release,$(RELEASE_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) \
+	python3 scripts/signoff_table.py \
+	  $(foreach run,release release-950 revb-release revb-release-950,--report $(SIGNOFF_OUT)/$(run)/report.json) \
+	  --out $(SIGNOFF_OUT)/release-checks.csv --commit '$(SIGNOFF_COMMIT)' \
+	  --logs $(foreach step,$(filter-out $(RELEASE_RUNS),$(RELEASE_STEPS)),$(step)=$(SIGNOFF_LOGS)/$(step).log) \
 	  || status=1; \
 	exit $$status
 
 signoff-release:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
-	status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi
+	$(call run_signoff,$(SIGNOFF_CONFIG),--release,release)
+
+signoff-grade-release:
+	$(call run_signoff,$(GRADE_CONFIG),--release,release-950)
 
 signoff-revb-release:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run $(REVB_CONFIG) --release --out $(SIGNOFF_OUT)/revb-release 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
-	status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi
+	$(call run_signoff,$(REVB_CONFIG),--release,revb-release)
+
+signoff-revb-grade-release:
+	$(call run_signoff,$(REVB_GRADE_CONFIG),--release,revb-release-950)

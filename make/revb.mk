@@ -35,7 +35,7 @@ revb-margin: revb-route
 	@$(STAMP) $(REVB_OUT)/11_droute.stamp --log $(REVB_LOG)/11_margin.log \
 	  --inputs eco/revb_margin.tcl eco/revb_margin_apply.py $(ROUTE_INPUTS) $(FINAL_RCX_RULES) \
 	    $(REVB_OUT)/11_reroute.odb \
-	  --prefixes REVB_ ECO_DONT PLACE_SDC FINAL_RCX $(OPENROAD_VARS) \
+	  --prefixes REVB_ ECO_DONT PLACE_SDC PLACE_SPEED FINAL_RCX $(OPENROAD_VARS) \
 	  --outputs $(REVB_OUT)/11_droute.odb $(REVB_OUT)/11_margin.rpt \
 	  -- sh -c '$(OPENROAD) eco/revb_margin.tcl && $(OPENROAD_PYTHON) eco/revb_margin_apply.py'
 	@cat $(REVB_OUT)/11_margin.rpt
@@ -72,26 +72,27 @@ revb: revb-gds
 
 # Hand-off views of rev B, against its budgets
 REVB_VIEW_OUT = $(REVB_OUT)/views
-revb-views: $(foreach corner,$(VIEW_CORNERS),$(REVB_VIEW_OUT)/$(DESIGN)_$(corner).stamp) \
-  $(foreach mode,$(VIEW_MODES),$(REVB_VIEW_OUT)/$(DESIGN)_$(mode).sdc.stamp) $(REVB_VIEW_OUT)/$(DESIGN).gds
+revb-views: $(addprefix $(REVB_VIEW_OUT)/,$(VIEW_STAMPS)) $(REVB_VIEW_OUT)/$(DESIGN).gds
 
 $(REVB_VIEW_OUT)/$(DESIGN)_%.stamp: revb-final FORCE
 	@mkdir -p $(REVB_VIEW_OUT) $(REVB_LOG)
 	@$(STAMP) $@ --log $(REVB_LOG)/views_$*.log \
-	  --inputs flow/views.tcl flow/common.tcl $(KIT_LEFS) $(LIBS_$*) $(MACRO_LIBS) $(REVB_OUT)/13_final.odb \
+	  --inputs flow/views.tcl flow/common.tcl $(KIT_LEFS) $(LIBS_$(call view_part,$*)) $(MACRO_LIBS) $(REVB_OUT)/13_final.odb \
 	    constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(OPENROAD_VARS) \
 	  --outputs $(REVB_VIEW_OUT)/$(DESIGN)_$*.lib \
-	  -- $(REVB_ENV) VIEW_OUT=$(REVB_VIEW_OUT) VIEW_BUDGET_REV=B VIEW_CORNER=$* $(OPENROAD) flow/views.tcl
+	  -- $(REVB_ENV) VIEW_OUT=$(REVB_VIEW_OUT) VIEW_BUDGET_REV=B VIEW_SPEED_GRADE=$(call view_grade,$*) \
+	    VIEW_CORNER=$(call view_part,$*) $(OPENROAD) flow/views.tcl
 
 $(REVB_VIEW_OUT)/$(DESIGN)_%.sdc.stamp: revb-final FORCE
 	@mkdir -p $(REVB_VIEW_OUT) $(REVB_LOG)
 	@$(STAMP) $@ --log $(REVB_LOG)/views_$*_sdc.log \
 	  --inputs flow/views_sdc.tcl flow/common.tcl $(KIT_LEFS) $(LIBS_SS) $(MACRO_LIBS) $(REVB_OUT)/13_final.odb \
-	    constraints/$*.sdc constraints/common.sdc /opt/signoff/sdc.tcl \
+	    constraints/$(call view_part,$*).sdc constraints/common.sdc /opt/signoff/sdc.tcl \
 	  $(OPENROAD_VARS) \
 	  --outputs $(REVB_VIEW_OUT)/$(DESIGN)_$*.sdc \
-	  -- $(REVB_ENV) VIEW_OUT=$(REVB_VIEW_OUT) VIEW_BUDGET_REV=B VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl
+	  -- $(REVB_ENV) VIEW_OUT=$(REVB_VIEW_OUT) VIEW_BUDGET_REV=B VIEW_SPEED_GRADE=$(call view_grade,$*) \
+	    VIEW_MODE=$(call view_part,$*) $(OPENROAD) flow/views_sdc.tcl
 
 $(REVB_VIEW_OUT)/$(DESIGN).gds: revb-gds FORCE
 	@mkdir -p $(REVB_VIEW_OUT)
@@ -101,16 +102,17 @@ $(REVB_VIEW_OUT)/$(DESIGN).gds: revb-gds FORCE
 # The four-state simulation runs on the RTL, which rev B leaves as it is, so
 # rev A's run serves both.
 REVB_CONFIG = signoff/load_order_checker_revb.toml
-REVB_SIGNOFF_STEPS = signoff-revb-full signoff-revb-scan-shift signoff-revb-floorplan \
+REVB_GRADE_CONFIG = signoff/load_order_checker_revb_950.toml
+REVB_SIGNOFF_STEPS = signoff-revb-full signoff-revb-grade-full signoff-revb-scan-shift signoff-revb-floorplan \
   signoff-revb-clock-slew signoff-revb-check signoff-revb-cases
 
 .PHONY: $(REVB_SIGNOFF_STEPS)
 
 signoff-revb-full:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run $(REVB_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/revb 2>&1 | tee $(SIGNOFF_LOGS)/$@.log; \
-	status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_LOGS)/$@.log | grep -q '^SIGNOFF PASS'; then exit 1; fi
+	$(call run_signoff,$(REVB_CONFIG),$(SIGNOFF_RECORD),revb)
+
+signoff-revb-grade-full:
+	$(call run_signoff,$(REVB_GRADE_CONFIG),$(SIGNOFF_RECORD),revb-950)
 
 signoff-revb-scan-shift:
 	@mkdir -p $(SIGNOFF_LOGS)

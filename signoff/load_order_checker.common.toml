@@ -53,12 +53,11 @@ from = ["u_register_port.read_data_q[*]_reg"]
 modes = ["func"]
 reason = "the read word loads at the edge that raises the core acknowledge and is taken in clk_reg only at the end of the request, which the synchronized acknowledge starts"
 
-# Power on the sustained workload, fed at the bump sites
+# Power, fed at the bump sites
 # The M9 feed points lie on a 40 um bump pitch for each rail, each moved onto
 # the nearest strap of its net. They were written by scripts/feed_points.py
 # from the power grid database, and must be written again if the outline moves.
 [power]
-workload = "test=workload"
 
 # Add only what the macros' Liberty falls short of the stated bank power
 # Run F2 gave 2.11 mW for each filter macro against 2.5 mW, and 1.09 mW for

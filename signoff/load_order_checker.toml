@@ -17,3 +17,7 @@ vars = { budget_rev = "A" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power on the sustained workload at 900 MHz
+[power]
+workload = "test=workload"

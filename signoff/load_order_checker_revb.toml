@@ -25,6 +25,10 @@ vars = { budget_rev = "B" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power on the sustained workload at 900 MHz
+[power]
+workload = "test=workload"
+
 # Rev A's signed-off layout, which the ECO starts from
 # Only the snoop pins may leave their rev A place, edge and order.
 [frozen]
