@@ -8,7 +8,6 @@ export REVB_SNOOP_LAYER = M6
 export REVB_SNOOP_PITCH = 0.4
 export REVB_SETUP_MARGIN = 20
 export REVB_HOLD_FLOOR = 15
-export REVB_UNREACHED_PINS = gen_bank\[0\].u_filter_bank.new_way\[52\]_reg/SE
 REVB_LOG = $(REVB_OUT)/logs
 REVB_ENV = env FLOW_OUT=$(REVB_OUT)
 
