@@ -15,13 +15,20 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed database, for each configuration
+# The four runs go side by side, and each log is printed when its run ends.
 EARLY_CONFIGS = $(SIGNOFF_CONFIG) $(GRADE_CONFIG) $(REVB_CONFIG) $(REVB_GRADE_CONFIG)
 signoff-early: place
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; for config in $(EARLY_CONFIGS); do \
+	@runs=""; for config in $(EARLY_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  echo "signoff-early: $$name"; \
-	  signoff run $$config --early $(FLOW_OUT)/7_place.odb --out $(SIGNOFF_OUT)/early-$$name || status=1; \
+	  signoff run $$config --early $(FLOW_OUT)/7_place.odb --out $(SIGNOFF_OUT)/early-$$name \
+	    > $(SIGNOFF_OUT)/early-$$name.log 2>&1 & runs="$$runs $$!:$$name"; \
+	done; \
+	status=0; for run in $$runs; do \
+	  name=$${run#*:}; \
+	  if wait $${run%%:*}; then verdict=passed; else verdict=failed; status=1; fi; \
+	  cat $(SIGNOFF_OUT)/early-$$name.log; \
+	  echo "signoff-early: $$name $$verdict"; \
 	done; exit $$status
 
 # Every check and script on the final database
