@@ -16,10 +16,12 @@ File                                    Contents
 ``load_order_checker.gds``              layout, streamed by KLayout from the final DEF with the kit's cell GDS
 ``load_order_checker.lef``              abstract: outline, pins and obstructions on every layer
 ``load_order_checker.v``                netlist of the final database, fill cells left out
-``load_order_checker_SS.lib``           timing view at SS (0.63 V, 100 C), and likewise ``_TT`` and ``_FF``
+``load_order_checker_900_SS.lib``       timing view of the 900 MHz grade at SS (0.63 V, 100 C), and likewise ``_TT`` and ``_FF``
+``load_order_checker_950_SS.lib``       timing view of the 950 MHz grade at SS, and likewise ``_TT`` and ``_FF``
 ``load_order_checker_SS.spef``          parasitics extracted from the routes, and likewise ``_TT`` and ``_FF``
-``load_order_checker_func.sdc``         the functional constraints as sign-off reads them
-``load_order_checker_shift.sdc``        the scan shift constraints as sign-off reads them
+``load_order_checker_900_func.sdc``     the functional constraints of the 900 MHz grade as sign-off reads them
+``load_order_checker_950_func.sdc``     the functional constraints of the 950 MHz grade as sign-off reads them
+``load_order_checker_shift.sdc``        the scan shift constraints as sign-off reads them, the same for both grades
 ======================================  ==========================================================
 
 ===========  ==================================  =====================  ====================
@@ -162,7 +164,7 @@ The specification's limit of 3% per rail holds for the block and the top togethe
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 1,111 ps and ``clk_reg`` at 10 ns, asynchronous to each other. Both enter on the south edge. Each clock has its own tree inside the block, balanced to the mean arrival at its registers, and the port budgets count from that mean. The timing views include the insertion delay in their clock-to-output and setup arcs, so you time the block from its clock pins.
+``clk_core`` runs at 1,111 ps in the 900 MHz grade and at 1,052 ps in the 950 MHz grade, and ``clk_reg`` at 10 ns, asynchronous to it. Both enter on the south edge. Each clock has its own tree inside the block, balanced to the mean arrival at its registers, and the port budgets count from that mean. The timing views include the insertion delay in their clock-to-output and setup arcs, so you time the block from its clock pins.
 
 ==========  ======  ==========  ====================  ============================
 Clock       Corner  Mean        Spread                Port registers from the mean
@@ -177,22 +179,39 @@ clk_reg     FF      48.1 ps     41.7 to 52.3 ps       6.4 ps
 
 The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` in the functional mode), and 822 port registers on ``clk_core`` and 76 on ``clk_reg`` were held to it. The clock tree is frozen in rev B, so these figures hold for both revisions.
 
+Each SRAM clock pin hangs on the register tree through its own clock gate, and the tree is built so that the pin arrives near the register mean. The flow's final report of run F14 gives these arrivals at SS, against a register mean of 313.8 ps:
+
+=================================================  ==================  ================
+Macro clock pin                                    SS                  From the mean
+=================================================  ==================  ================
+filter bank 0 (``gen_bank[0]...u_macro/clk``)      296.1 ps            -17.7 ps
+filter bank 1                                      312.8 ps            -1.0 ps
+filter bank 2                                      329.9 ps            +16.1 ps
+filter bank 3                                      314.8 ps            +1.0 ps
+replay banks 0 to 3, read clock                    311.1 to 321.7 ps   -2.7 to +7.9 ps
+=================================================  ==================  ================
+
+In release 1.0 filter bank 0's pin arrived at 417.8 ps against a mean of 311.9 ps, because its gate took a late leaf near it. The clock tree is frozen in rev B, so these figures hold for both revisions.
+
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through synchronizers inside the block. Their minimum lengths, and what a reset of one domain alone does, are in the Load-order checker specification, section Clocks, resets and modes. Keep the clock of each domain running while its reset is asserted.
 
 Timing at the top
 -----------------
 
-Every port is constrained from the mean clock arrival inside the block. A budget is the time that the top may use outside the block, the same for inputs and outputs. Rev A was closed to the first column and rev B to the second, in ``constraints/common.sdc`` selected by the budget revision.
+Every port is constrained from the mean clock arrival inside the block. A budget is the time that the top may use outside the block, the same for inputs and outputs. Each revision was closed to its budgets at both speed grades, in ``constraints/common.sdc`` selected by the budget revision (``::budget_rev``) and the grade (``::speed_grade``). The 950 MHz budgets keep the 900 MHz budgets' shares of the period.
 
-=================  ========  ========  =====================================
-Interface          Rev A     Rev B     Ports
-=================  ========  ========  =====================================
-LSU (west)         611 ps    722 ps    ``lsu_*``
-snoop              500 ps    556 ps    ``snoop_*``
-retire and flush   444 ps    444 ps    ``rob_*``
-register port      4.0 ns    4.0 ns    ``reg_*``, on ``clk_reg``
-scan               4.0 ns    4.0 ns    ``scan_*``, 40% of the shift period
-=================  ========  ========  =====================================
+=================  ============  ============  ============  ============  =====================================
+Interface          Rev A, 900    Rev B, 900    Rev A, 950    Rev B, 950    Ports
+=================  ============  ============  ============  ============  =====================================
+``clk_core``       1,111 ps      1,111 ps      1,052 ps      1,052 ps
+LSU (west)         611 ps        722 ps        578.6 ps      683.8 ps      ``lsu_*``
+snoop              500 ps        556 ps        473.4 ps      526.0 ps      ``snoop_*``
+retire and flush   444 ps        444 ps        420.8 ps      420.8 ps      ``rob_*``
+register port      4.0 ns        4.0 ns        4.0 ns        4.0 ns        ``reg_*``, on ``clk_reg``
+scan               4.0 ns        4.0 ns        4.0 ns        4.0 ns        ``scan_*``, 40% of the shift period
+=================  ============  ============  ============  ============  =====================================
+
+Both grades of a revision are one layout, so you reserve one slot for the block and choose the grade by the views and constraints that you time it with.
 
 Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. That input drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block (+12.0 ps of setup slack at rev B's budget in run B4), and the top must deliver it early in the cycle. The rev B snoop inputs reach their registers across the top filter SRAM and keep 111.8 ps of setup slack at SS and 26.5 ps of hold slack at FF (run B4, each corner in a session of its own).
 
@@ -203,14 +222,14 @@ The constraints hold these timing exceptions, all in ``constraints/common.sdc``,
 ============================================  =====================  ==============================================================
 Exception                                     Bound                  Reason
 ============================================  =====================  ==============================================================
-max delay, ``clk_reg`` to ``clk_core``        1,111 ps               the held address and data change only at the ``clk_reg`` edge
+max delay, ``clk_reg`` to ``clk_core``        one period               the held address and data change only at the ``clk_reg`` edge
                                                                      that raises the request, which takes two ``clk_core`` edges
                                                                      through its synchronizer before they are sampled
 no hold check, ``clk_reg`` to ``clk_core``                           the synchronized request sets the capture edge
 max delay, ``clk_core`` to ``clk_reg``        10 ns                  the held read data change only at the edge that raises the
                                                                      acknowledge, which takes two ``clk_reg`` edges to return
 no hold check, ``clk_core`` to ``clk_reg``                           the synchronized acknowledge sets the capture edge
-max delay from ``rst_core_n``                 1,111 ps               a reset one period ahead of an edge stops every transfer at
+max delay from ``rst_core_n``                 one period               a reset one period ahead of an edge stops every transfer at
                                                                      that edge, because it clears the gates of ready and valid
 no hold check from ``rst_core_n``                                    its release is retimed by the synchronizer
 max delay from ``rst_reg_n``                  10 ns                  as for ``rst_core_n``, on ``reg_ack``

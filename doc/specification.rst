@@ -225,7 +225,7 @@ Both clocks enter on the south edge. The clock tree is built in the flow, and it
 
 * The ``clk_core`` port wire gets a chain of ``BUFx12_ASAP7_75t_L``, one every 40 um, up to the tree root. Every sink shares it, so it adds latency and no skew.
 * The tree builder makes one tree for each gated net and balances the gated branches against the free ones with delay buffers. Leaf buffers take up to 16 sinks within 30 um, and the clock gates are clustered 4 within 30 um. The builder puts a buffer every 50 um along its branches.
-* The SRAM clock gates (``ICGx8DC_ASAP7_75t_R``, because a macro clock pin takes 25 fF) are taken off the tree before it is built and hung on the register tree afterwards. Each gate gets a ``BUFx8_ASAP7_75t_L`` of its own beside the driver of the tree net whose arrival brings the macro pin nearest the mean arrival at the registers, and each macro clock pin is driven by a ``BUFx16f_ASAP7_75t_L`` beside it. The search starts within 60 um of the gate and widens to 120, 240 and 480 um until a net brings the pin within 15 ps of the mean. The delay from the tree net to the macro pin is measured at each choice and predicted for the next one from a line through the measured points, because it grows with the distance. The wire from the buffer to the gate gets a ``BUFx8_ASAP7_75t_L`` repeater every 50 um.
+* The SRAM clock gates (``ICGx8DC_ASAP7_75t_R``, because a macro clock pin takes 25 fF) are taken off the tree before it is built and hung on the register tree afterwards. Each gate gets a ``BUFx8_ASAP7_75t_L`` of its own beside the driver of the tree net whose arrival brings the macro pin nearest the mean arrival at the registers, and each macro clock pin is driven by a ``BUFx16f_ASAP7_75t_L`` beside it. The search starts within 60 um of the gate and widens to 120, 240 and 480 um until a net brings the pin within 15 ps of the mean. The delay from the tree net to the macro pin is measured at each choice and predicted for the next one from a line through the measured points, because it grows with the distance. The wire from the buffer to the gate gets a ``BUFx8_ASAP7_75t_L`` repeater every 50 um. In run F14 the eight macro clock pins arrive within 17.7 ps of the register mean at SS (filter bank 0 at 296.1 ps against a mean of 313.8 ps, the furthest).
 * A port register that arrives more than 25 ps from the mean is moved to a leaf near the mean, because port budgets count from the mean.
 * Trunk nets keep the minimum width and are spaced at 72 nm. The kit's width tables allow only the minimum and five times the minimum on M4 to M7, so a double width is not used.
 
@@ -293,7 +293,7 @@ scan, and every
 port in shift      40%       40%
 =================  ========  ========  ============================
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with TT for power and IR drop. Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports from the start, so that the rev B ECO only moves the snoop pins and repairs what the move breaks. SLVT cells are held to 25% of all cells. ``signoff`` has no figure for the threshold-voltage share, so the project's floorplan check (``scripts/check_floorplan.py``) holds this limit.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with TT for power and IR drop. Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets and 10% on the macros, which have typical Liberty only. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Timing closure aims at rev B's budgets on the LSU and snoop ports at the 950 MHz grade from the start (section Speed grades), so that the rev B ECO only moves the snoop pins and repairs what the move breaks, and each layout signs off at both grades. SLVT cells are held to 25% of all cells. ``signoff`` has no figure for the threshold-voltage share, so the project's floorplan check (``scripts/check_floorplan.py``) holds this limit.
 
 Speed grades
 ------------

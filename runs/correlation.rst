@@ -47,3 +47,20 @@ correlation over the worst 3,000              0.78              0.84
 ============================================  ================  ================  ========
 
 With the fit, global route is pessimistic by about 16 ps on average, which makes repair before detailed routing over-fix slightly. Per-layer values are averages, so local density remains: dense parts of the window still read optimistic (``squash_mask[169]`` by 70 ps, ``match_q[130]`` by 39 ps), and sparse parts pessimistic (filter bank 3's clock gate enable by up to 107 ps). Hold and the fast corner were not compared, and the fit rests on one routed database.
+
+In the flow
+-----------
+
+Run F14 was the first to use the fitted values, at the 950 MHz grade with the rev B budgets. Its repair before detailed routing worked on the fitted estimates, and the routed database then read better than global route, where F10's read 70 ps worse:
+
+==========================  =====================  =====================
+Figure at SS                F10, kit values        F14, fitted values
+==========================  =====================  =====================
+global route, after repair  -19.1 / -27.8 ps       -29.9 / -31.9 ps
+routed, before the swaps    -89.3 / -646.5 ps      -8.1 / -14.6 ps
+routed minus global route   -70.2 ps               +21.8 ps
+swaps on the routed design  173                    49
+final                       +3.6 ps                +4.4 ps
+==========================  =====================  =====================
+
+Each pair is the worst and the total negative slack. F10 was closed at 1,111 ps and F14 at 1,052 ps, so F14's repair had 59 ps less room and still left fewer failing paths to the routed database.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database.
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database. Runs F12 to F14 implement the 950 MHz grade against rev B's budgets at that grade (683.8 ps on the LSU ports and 526.0 ps on the snoop ports), in the working build folder at 8 threads. F12 and F13 give the slack of their last stage's report, and trial T1 that of global route.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +450,51 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 8,261
      - 47.84%
      - `release-1.0.rst`
+   * - F12
+     - rev A at the 950 MHz grade, kit wire values, to the tree stage, which stopped on a script edited while it ran
+     - +16.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 147.0 x 220.9
+     - 75,953
+     - 7,817
+     - 46.47%
+     - `grade-950.rst`
+   * - F13
+     - rev A at the grade, tree stage with the widened SRAM gate search, 165 ps of clock slew at filter bank 0's gate
+     - -43.5
+     - -0.04
+     - +0.1 (FF)
+     - not run
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `grade-950.rst`
+   * - F14
+     - rev A at the grade with the flow of ``cdea80c``, fitted wire values and repeated gate wires, to GDS
+     - +4.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 38,081, 0
+     - 147.0 x 220.9
+     - 75,347
+     - 8,367
+     - 48.17%
+     - `grade-950.rst`
+   * - T1
+     - F14's stitched database with the wide clock gates split, to global route, 4 threads
+     - -18.7
+     - -0.11
+     - +5.8 (FF)
+     - 0
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `grade-950.rst`
