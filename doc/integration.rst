@@ -3,7 +3,7 @@ Load-order checker integration notes
 
 The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, in two revisions that share one outline. Rev A is closed to the current port budgets. Rev B is an ECO on rev A's routed database that moves the snoop pins from the north edge to the east edge and is closed to the revised LSU and snoop budgets. Everything else is common to both, so you can reserve one slot in the core's floorplan and choose the revision when the top floorplan is approved. These notes tell you how to place the block, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
 
-Unless a figure names another run, it comes from the release run: F11 for rev A and B5 for rev B (Run records, Release 1.0).
+Unless a figure names another run, it comes from the closure run of the 950 MHz grade: F14 for rev A and B6 for rev B (Run records, 950 MHz grade).
 
 Views
 -----
@@ -47,7 +47,7 @@ Pins
 
 Every signal pin is 0.5 um deep from the die edge and as wide as its layer's minimum width. Pins on the west and east edges use the horizontal layers M4 and M6, and pins on the north and south edges the vertical layers M5 and M7. Within a group the pins alternate between the two layers, so two neighbours on different layers can stand in the reverse of the bit order by one track (``lsu_ld_valid[3]`` and ``lsu_ld_slot[23]`` below).
 
-The table lists rev A's pins in order along each edge, the west edge from north to south and the north and south edges from west to east. Positions are the pin centres in um from the die's lower-left corner, y on the west and east edges and x on the north and south edges. ``scripts/pin_table.py`` printed the table from run F11's final database.
+The table lists rev A's pins in order along each edge, the west edge from north to south and the north and south edges from west to east. Positions are the pin centres in um from the die's lower-left corner, y on the west and east edges and x on the north and south edges. ``scripts/pin_table.py`` printed the table from run F11's final database, and prints the same table from F14's.
 
 =====  =============================  =====  ======  ==========  =========
 Edge   Pins, in order                 Count  Layers  First (um)  Last (um)
@@ -111,7 +111,7 @@ south  scan_out[0] to [8]             9      M5/M7   82.428      86.460
 
 The west edge carries 502 pins. Intake takes the upper 85 um, beside the intake lanes, and squash and replay the lower 120 um, beside the replay SRAMs. The snoop pins start one macro halo (2.16 um) west of the filter column, so that the snoop skid buffers sit below them in the north-east corner. The south edge carries the clocks in its middle, with the retire, flush and register ports to the west and the scan ports to the east.
 
-In rev B the 96 snoop pins move to the east edge on M6, in the same order counted from the north-east corner. They run southwards from the top of the core over the top filter SRAM, whose obstructions stop at M4. Every other pin stays where it is in rev A, which the project's rev B check and ``signoff``'s frozen check both hold. ``scripts/pin_table.py`` printed these rows from run B5's final database, whose other rows equal rev A's.
+In rev B the 96 snoop pins move to the east edge on M6, in the same order counted from the north-east corner. They run southwards from the top of the core over the top filter SRAM, whose obstructions stop at M4. Every other pin stays where it is in rev A, which the project's rev B check and ``signoff``'s frozen check both hold. ``scripts/pin_table.py`` printed these rows from run B5's final database, whose other rows equal rev A's, and prints the same table from B6's.
 
 =====  =============================  =====  ======  ==========  =========
 Edge   Pins, in order                 Count  Layers  First (um)  Last (um)
@@ -149,17 +149,19 @@ fakeram7_64x256      2.5 mW a bank   2.11 mW a bank   0.39 mW a bank
 fakeregfile_64x64    1.2 mW a bank   1.09 mW a bank   0.11 mW a bank
 ===================  ==============  ===============  ===============
 
-========================  ==========================  ==========================
-Figure                    Rev A (F11)                 Rev B (B5)
-========================  ==========================  ==========================
-Power, workload at TT     28.35 mW, 14.81 mW of it     28.35 mW
-                          in the macros
-Static drop, VDD          1.19% (8.31 mV)             1.19%
-Static drop, VSS          1.41% (9.86 mV), at the     1.41%
-                          bottom filter SRAM
-========================  ==========================  ==========================
+========================  ============================  ============================
+Figure                    900 MHz grade                 950 MHz grade
+========================  ============================  ============================
+Power, workload at TT     28.45 mW, 14.81 mW of it in   29.79 mW, 15.34 mW of it in
+                          the macros                    the macros
+Static drop, VDD          1.20% (8.39 mV)               1.25% (8.77 mV)
+Static drop, VSS          1.41% (9.85 mV), at the       1.46% (10.2 mV), at the
+                          bottom filter SRAM            bottom filter SRAM
+========================  ============================  ============================
 
-The specification's limit of 3% per rail holds for the block and the top together, because the two drops add. The top may therefore use about 1.8% on VDD and 1.6% on VSS at these feed points.
+Each grade's power comes from the sustained workload run at that grade's clock. The figures are rev A's (F14), and rev B's are the same within 0.01 mW, since the two differ only in the snoop wires.
+
+The specification's limit of 3% per rail holds for the block and the top together, because the two drops add. The top may therefore use about 1.7% on VDD and 1.5% on VSS at these feed points at the 950 MHz grade.
 
 Clocks and resets
 -----------------
@@ -169,15 +171,15 @@ Clocks and resets
 ==========  ======  ==========  ====================  ============================
 Clock       Corner  Mean        Spread                Port registers from the mean
 ==========  ======  ==========  ====================  ============================
-clk_core    SS      311.9 ps    260.5 to 337.0 ps     33.1 ps at most
-clk_core    TT      233.2 ps                          22.7 ps
-clk_core    FF      189.3 ps    161.1 to 208.7 ps     18.7 ps
-clk_reg     SS      77.5 ps     71.6 to 81.4 ps       5.9 ps
-clk_reg     TT      58.1 ps                           6.1 ps
-clk_reg     FF      48.1 ps     41.7 to 52.3 ps       6.4 ps
+clk_core    SS      313.8 ps    276.0 to 336.4 ps     37.8 ps at most
+clk_core    TT      235.2 ps                          27.0 ps
+clk_core    FF      191.2 ps    170.4 to 208.8 ps     20.9 ps
+clk_reg     SS      77.8 ps     72.6 to 81.9 ps       5.1 ps
+clk_reg     TT      58.4 ps                           5.4 ps
+clk_reg     FF      48.5 ps     42.4 to 52.5 ps       5.9 ps
 ==========  ======  ==========  ====================  ============================
 
-The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` in the functional mode), and 822 port registers on ``clk_core`` and 76 on ``clk_reg`` were held to it. The clock tree is frozen in rev B, so these figures hold for both revisions.
+The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` at 900 MHz and 52.6 ps at 950 MHz in the functional mode), and 822 port registers on ``clk_core`` and 76 on ``clk_reg`` were held to it. The clock arrivals do not depend on the grade. The clock tree is frozen in rev B, so these figures hold for both revisions.
 
 Each SRAM clock pin hangs on the register tree through its own clock gate, and the tree is built so that the pin arrives near the register mean. The flow's final report of run F14 gives these arrivals at SS, against a register mean of 313.8 ps:
 
@@ -213,9 +215,9 @@ scan               4.0 ns        4.0 ns        4.0 ns        4.0 ns        ``sca
 
 Both grades of a revision are one layout, so you reserve one slot for the block and choose the grade by the views and constraints that you time it with.
 
-Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. That input drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block (+12.0 ps of setup slack at rev B's budget in run B4), and the top must deliver it early in the cycle. The rev B snoop inputs reach their registers across the top filter SRAM and keep 111.8 ps of setup slack at SS and 26.5 ps of hold slack at FF (run B4, each corner in a session of its own).
+Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. That input drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block, and the top must deliver it early in the cycle. Its setup slack at SS is +24.4 ps at rev B's 900 MHz budget and +3.6 ps at rev B's 950 MHz budget, and +139.5 ps and +112.9 ps at rev A's two budgets (rev A's from timing sessions of their own on F14). The rev B snoop inputs reach their registers across the top filter SRAM and keep 112.7 ps of setup slack at SS and 15.3 ps of hold slack at FF at 900 MHz (run B6, each corner in a session of its own).
 
-The block's worst setup slack at SS is +3.6 ps, on an internal path (the enable of a window clock gate), and its worst hold slack at FF +4.2 ps, from ``scan_in[0]`` to the first flop of chain 0, in both revisions. The README lists both as weaknesses.
+The block's worst setup slack at SS is +4.4 ps in rev A at 950 MHz, on the enable of a window clock gate, and +3.6 ps in rev B at 950 MHz, on the ``lsu_replay_ready`` path above. At 900 MHz they are +63.4 ps and +24.4 ps. The worst hold slack at FF is +2.3 ps in rev A and +2.1 ps in rev B at both grades, from ``lsu_ld_addr[137]`` into its pin register. The README lists both as weaknesses.
 
 The constraints hold these timing exceptions, all in ``constraints/common.sdc``, and no others.
 

@@ -275,7 +275,7 @@ fakeram7_64x256     2.11 mW       2.5 mW          0.39 mW
 fakeregfile_64x64   1.09 mW       1.2 mW          0.11 mW
 ==================  ============  ==============  =========
 
-The whole block drew 26.5 mW in that run, and the static drop was 1.20% on VDD and 1.23% on VSS, before the addition. These figures rest on the macros' typical-only Liberty and are estimates.
+The whole block drew 26.5 mW in that run, and the static drop was 1.20% on VDD and 1.23% on VSS, before the addition. These figures rest on the macros' typical-only Liberty and are estimates. The 950 MHz grade keeps the same additions. The macros' Liberty power grows with the clock there, so each macro is charged more than its stated power, which leaves the drop figures of that grade on the safe side (run F14: 29.8 mW, 1.25% on VDD and 1.46% on VSS, against 28.5 mW, 1.20% and 1.41% at 900 MHz).
 
 Budgets
 -------

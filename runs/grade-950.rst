@@ -3,6 +3,33 @@
 
 Runs F12 to F14 implement rev A at the 950 MHz grade (1,052 ps) with the rev B budgets at that grade (LSU 683.8 ps, snoop 526.0 ps, retire 420.8 ps), from the frozen RTL and synthesis, on release 1.0's outline, macros and pins. Every run used 8 threads on cores 0 to 7, and trial T1 4 threads in a build folder of its own. Slack is setup at SS and hold at FF in ps, as the flow's stage reports give them.
 
+The grade's configurations, shown to fail
+-----------------------------------------
+
+Before the grade's layout existed, each grade configuration ran its ``sdc`` and ``slack`` checks twice. With its modes' ``speed_grade`` set to 900, so that it read the 900 MHz constraints on release 1.0's layouts (F10 and B4, which equal F11 and B5), the sdc check failed on the period of both configurations, and slack passed, since those constraints are met:
+
+.. code-block:: text
+
+   FAIL  sdc          20 of 21 items passed
+           fail period/func: clk_core: 1.111 ns (at most 1.052, [[timing.clock]] period_ns)
+
+The port budget items passed there, because every 900 MHz budget is longer than its share at 950 MHz. With the grade's own constraints on the same layouts, the sdc check passed and the slack check failed for both:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/SS: -0.055355 ns (at least 0), alloc_seq[29]_reg/QN to u_element_window.gen_group[25].u_clock_gate.u_cell/ENA; 340 of 14682 endpoints miss, by 4.906 ns in all
+
+Release 1.0 thus misses the grade by 55.4 ps on 340 endpoints, rev B by 55.4 ps on the same 340.
+
+To show that the rev B grade's budgets bind ahead of the locked ones and rev A's, the rev B configuration at the grade also ran its sdc check with rev A's constraints at 950 MHz on the B6 database. It failed on the LSU and snoop ports (lines shortened):
+
+.. code-block:: text
+
+   FAIL  sdc          19 of 21 items passed
+           fail input_delay/func: lsu_ld_addr[0], lsu_ld_addr[100], lsu_ld_addr[101] and 242 more: [0, 0.5786] ns against the mean clock arrival at SS (min at most 0, max at least 0.6838); snoop_l1_line[0], ... [0, 0.4734] ns ...
+           fail output_delay/func: lsu_ld_ready[0], lsu_ld_ready[1], lsu_ld_ready[2] and 246 more: [0, 0.5786] ns ...
+
 F12: placement at the grade
 ---------------------------
 
@@ -49,3 +76,47 @@ T1: split clock gates
 ---------------------
 
 Trial T1 started from F14's scan-stitched database and copied every clock gate with more than 64 registers, so that each copy clocks about 54 registers in one band of height (the replay output and skid gates, 214 registers each). The copies' clock pins came later, and at global route the replay output gate's enable improved from -29.9 ps to -6.2 ps. Global route read -18.7 ps worst and -107.6 ps total, because the element window's clock gate enables became the worst paths (-18.7 ps on ``gen_group[8]``), and the changed tree left a leaf buffer of the free branch at 111.8 ps of slew. F14 met after routing without the split, so the split was not taken into the flow.
+
+B6: rev B on F14
+----------------
+
+Rev B ran its ECO scripts unchanged on F14's final database, with the pins that the router's first pass cannot reach now found by query (``eco/revb_route.tcl``). On this database the query found two pins, neither of them the one that release 1.0's settings named:
+
+.. code-block:: text
+
+   revb_route: 2 wire cuts on pins in 76891 routed nets, 2 pins unreachable
+   revb_route: u_register_file.counter\[50\]_reg/SE unreachable, its M2 wire is cut on the pin at (64.980 25.965), and the worker (60.990 25.080) (64.980 29.070) of grid offset -5 holds none of its access points, at (64.989 25.965) (65.961 25.965)
+   revb_route: gen_bank\[2\].u_filter_bank.new_way\[61\]_reg/SE unreachable, its M2 wire is cut on the pin at (107.160 94.455), and the worker (107.160 91.200) (111.150 95.190) of grid offset -1 holds none of its access points, at (106.173 94.383) (107.145 94.455)
+
+The reroute of the 96 snoop nets and those two scan-enable nets went from 190 violations to 0 in three passes (1,014 s), and no hold cell needed a faster flavor. The routed-database stage found nothing to swap: setup +4.4 ps at SS and hold +4.1 ps at FF at the grade's rev B budgets, as in F14. A first attempt of the reroute was stopped by the kernel's out-of-memory killer at 12.8 GB, while two sign-off runs shared the machine, and was run again alone.
+
+Closure run
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` ran at commit ``cbf6207`` on F14 and B6, in the working build folder, with every flow stage up to date. It gave SIGNOFF PASS on all four configurations, recorded ``runs/signoff.csv``, and every project script and bad case passed (``runs/project-checks.csv``).
+
+.. code-block:: text
+
+   SIGNOFF PASS load_order_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS load_order_checker_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS load_order_checker_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS load_order_checker_revb_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes the record. The workload of each 950 MHz configuration ran at the grade's clock (``the workload test=workload +period_ns=1.052 runs clk_core at 1.052 ns, and the mode func signs it off at 1.052 ns``).
+
+====================================  ============  ============  ============  ============  ============
+Figure                                Release 1.0   Rev A, 900    Rev A, 950    Rev B, 900    Rev B, 950
+====================================  ============  ============  ============  ============  ============
+setup at SS                           +3.6 ps       +63.4 ps      +4.4 ps       +24.4 ps      +3.6 ps
+hold at FF                            +4.2 ps       +2.3 ps       +2.3 ps       +2.1 ps       +2.1 ps
+power, workload at TT                 28.35 mW      28.45 mW      29.79 mW      28.45 mW      29.79 mW
+static drop, VSS                      1.41%         1.41%         1.46%         1.41%         1.46%
+port registers from the mean, SS      33.1 ps       37.8 ps       37.8 ps       37.8 ps       37.8 ps
+worst data slew, SS                   315 ps        295.7 ps      295.7 ps      295.7 ps      295.7 ps
+clock slew, SS (project script)       56.8 ps       55.6 ps       55.6 ps       55.6 ps       55.6 ps
+placed cells                          74,316        75,347        75,347        75,347        75,347
+SLVT share                            2.48%         4.26%         4.26%         4.26%         4.26%
+utilization                           47.84%        48.17%        48.17%        48.17%        48.17%
+====================================  ============  ============  ============  ============  ============
+
+Release 1.0's column is F11 and B5, which read the same in both revisions. Rev B's worst setup path at both grades is the enable of the replay output's clock gate from ``lsu_replay_ready``, and rev A's at 950 MHz the enable of window group 23's clock gate. The worst hold path is ``lsu_ld_addr[137]`` into its pin register in both revisions.

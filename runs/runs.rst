@@ -475,7 +475,7 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 
      - `grade-950.rst`
    * - F14
-     - rev A at the grade with the flow of ``cdea80c``, fitted wire values and repeated gate wires, to GDS
+     - rev A at the grade with the flow of ``cdea80c``, fitted wire values and repeated gate wires, to GDS; SIGNOFF PASS at 900 and 950 MHz at ``cbf6207``
      - +4.4
      - 0
      - +4.0 (FF)
@@ -497,4 +497,16 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 
      - 
      - 
+     - `grade-950.rst`
+   * - B6
+     - rev B on F14 at ``4bdfd4f`` to GDS, two unreachable pins found by query; SIGNOFF PASS at 900 and 950 MHz at ``cbf6207``
+     - +4.4
+     - 0
+     - +4.1 (FF)
+     - 
+     - 190, 0
+     - 147.0 x 220.9
+     - 75,347
+     - 8,367
+     - 48.17%
      - `grade-950.rst`
