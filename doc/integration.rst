@@ -1,7 +1,7 @@
 Load-order checker integration notes
 ====================================
 
-The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, in two revisions that share one outline. Rev A is closed to the current port budgets. Rev B is an ECO on rev A's routed database that moves the snoop pins from the north edge to the east edge and is closed to the revised LSU and snoop budgets. Everything else is common to both, so you can reserve one slot in the core's floorplan and choose the revision when the top floorplan is approved. These notes tell you how to place the block, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
+The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, in two revisions that share one outline. Rev A is closed to the current port budgets. Rev B is an ECO on rev A's routed database that moves the snoop pins from the north edge to the east edge and is closed to the revised LSU and snoop budgets. Everything else is common to both, so you can reserve one slot in the core's floorplan and choose the revision when the top floorplan is approved. Each revision is one layout signed off in two speed grades, 900 MHz and 950 MHz, and you choose the grade by the timing views and constraints that you time it with. These notes tell you how to place the block, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
 
 Unless a figure names another run, it comes from the closure run of the 950 MHz grade: F14 for rev A and B6 for rev B (Run records, 950 MHz grade).
 
@@ -224,14 +224,14 @@ The constraints hold these timing exceptions, all in ``constraints/common.sdc``,
 ============================================  =====================  ==============================================================
 Exception                                     Bound                  Reason
 ============================================  =====================  ==============================================================
-max delay, ``clk_reg`` to ``clk_core``        one period               the held address and data change only at the ``clk_reg`` edge
+max delay, ``clk_reg`` to ``clk_core``        one period             the held address and data change only at the ``clk_reg`` edge
                                                                      that raises the request, which takes two ``clk_core`` edges
                                                                      through its synchronizer before they are sampled
 no hold check, ``clk_reg`` to ``clk_core``                           the synchronized request sets the capture edge
 max delay, ``clk_core`` to ``clk_reg``        10 ns                  the held read data change only at the edge that raises the
                                                                      acknowledge, which takes two ``clk_reg`` edges to return
 no hold check, ``clk_core`` to ``clk_reg``                           the synchronized acknowledge sets the capture edge
-max delay from ``rst_core_n``                 one period               a reset one period ahead of an edge stops every transfer at
+max delay from ``rst_core_n``                 one period             a reset one period ahead of an edge stops every transfer at
                                                                      that edge, because it clears the gates of ready and valid
 no hold check from ``rst_core_n``                                    its release is retimed by the synchronizer
 max delay from ``rst_reg_n``                  10 ns                  as for ``rst_core_n``, on ``reg_ack``
@@ -260,20 +260,20 @@ Scan and modes
 
 The block has two modes. In the functional mode (``func``) ``scan_en`` is 0, every flop takes its functional input and each clock gate follows its enable. In scan shift (``shift``) ``scan_en`` is 1, both clocks run at 10 ns, every chain shifts and every clock gate is forced on. Capture is timed by the functional mode.
 
-There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
+There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The table gives run F14's chains. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
 
 =======  ============  ======  ============================================
 Chain    Clock         Flops   First flop
 =======  ============  ======  ============================================
 0        ``clk_core``  815     ``lsu_replay_addr[205]_reg``
-1        ``clk_core``  816     ``u_element_window.bankset[346]_reg``
-2        ``clk_core``  815     ``u_element_window.bankset[1293]_reg``
-3        ``clk_core``  815     ``u_register_port.read_data_q[11]_reg``
-4        ``clk_core``  816     ``access_wdata[11]_reg``
-5        ``clk_core``  816     ``u_element_window.bankset[1271]_reg``
-6        ``clk_core``  815     ``u_squash_select.match_q[48]_reg``
-7        ``clk_core``  816     ``gen_bank[3].u_filter_bank.new_way[28]_reg``
-8        ``clk_reg``   118     ``u_register_port.wdata_pin_q[14]_reg``
+1        ``clk_core``  816     ``u_element_window.bankset[335]_reg``
+2        ``clk_core``  815     ``u_element_window.bankset[1304]_reg``
+3        ``clk_core``  815     ``u_register_port.read_data_q[16]_reg``
+4        ``clk_core``  816     ``access_wdata[13]_reg``
+5        ``clk_core``  816     ``u_register_file.counter[255]_reg``
+6        ``clk_core``  815     ``u_squash_select.match_q[34]_reg``
+7        ``clk_core``  816     ``parity_inject_done_reg``
+8        ``clk_reg``   118     ``u_register_port.wdata_pin_q[12]_reg``
 =======  ============  ======  ============================================
 
 No chain crosses a clock. ``SDFHx1`` has only an inverted output, so each flop inverts the pattern, and a chain of odd length delivers it inverted. Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. The scan shift simulation shifted a pattern through all 9 chains (6,642 flops) of each revision's final netlist.

@@ -5,7 +5,7 @@ The load-order checker watches the load elements that the vector LSU performs ou
 
 The rule that it protects is the producer/consumer property of "Verifying Transaction Ordering Properties in Unbounded Multi-Bus Networks" (Jones and Gopalakrishnan, FMCAD 2000, slide "Producer/Consumer property"). Once a load element observes a flag written after its data, a later-ordered element that reads that data must see the new value, however the elements were issued.
 
-The block is hardened as one flat level, ``load_order_checker``, in ASAP7 at 900 MHz. Ports, handshakes and registers are specified in the Load-order checker interface specification. This document gives the behaviour behind them, the pipelines, the floorplan and the clocking, and every number that verification needs.
+The block is hardened as one flat level, ``load_order_checker``, in ASAP7 at 900 MHz, and each layout is also signed off in a 950 MHz speed grade. Ports, handshakes and registers are specified in the Load-order checker interface specification. This document gives the behaviour behind them, the pipelines, the floorplan and the clocking, and every number that verification needs.
 
 Parameters and sizes
 --------------------
