@@ -322,7 +322,7 @@ snoop port, rev A           578.6 ps             611 ps               32.4 ps
 retire port                 631.2 ps             667 ps               35.8 ps
 ==========================  ===================  ===================  ==========
 
-Hold does not depend on the period, so both grades share their hold margins.
+Hold does not depend on the period, so both grades share their hold margins. The closure run of the grade (runs F14 and B6) shows these margins: rev A's worst setup slack went from +4.4 ps at 950 MHz to +63.4 ps at 900 MHz, a register path, and rev B's from +3.6 ps to +24.4 ps, its LSU port path.
 
 Rev B
 -----

@@ -8,6 +8,8 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 The closure run of the 950 MHz grade, runs F14 (rev A) and B6 (rev B), gave SIGNOFF PASS on all four configurations: each revision at 900 MHz and at 950 MHz, on one layout each. Every project script and bad case passed. The run is `make signoff SIGNOFF_RECORD=--record` at commit `cbf6207`, in the working build folder at 8 threads, and it recorded `runs/signoff.csv` and `runs/project-checks.csv`. The flow's files at `cbf6207` are those that built F14 and B6, each stage restarted only where its inputs' content changed. `make views revb-views` then wrote the views of both revisions from the same databases, with Liberty at SS, TT and FF and the functional SDC for each grade.
 
+The testbench (`tb/load_order_checker_tb.sv`) and its two SRAM models are now locked with the specification's limits, unchanged from release 1.0, and `signoff lock` passes in the working checkout.
+
 Release 1.1 is not cut yet. Its release run, `make release` from a fresh clone with an empty build folder, which also builds the views of both revisions and runs `signoff run --release` on the four configurations, has not been run. The last release is 1.0, commit `6573148`, which was signed off at 900 MHz only.
 
 ## Results
