@@ -120,3 +120,5 @@ utilization                           47.84%        48.17%        48.17%        
 ====================================  ============  ============  ============  ============  ============
 
 Release 1.0's column is F11 and B5, which read the same in both revisions. Rev B's worst setup path at both grades is the enable of the replay output's clock gate from ``lsu_replay_ready``, and rev A's at 950 MHz the enable of window group 23's clock gate. The worst hold path is ``lsu_ld_addr[137]`` into its pin register in both revisions.
+
+CI from a fresh clone of ``7a1c2fd`` with an empty home folder passed in 20.4 minutes on 7 cores (3.9 for lock, design, bench, coverage and mutants, 13.9 for the flow through placement with its checks, 2.6 for the four early sign-offs side by side), while a release build ran on the other 8 cores.
