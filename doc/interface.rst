@@ -53,7 +53,7 @@ A lane transfers an element at an edge at which ``lsu_ld_valid[n]`` and ``lsu_ld
 
 Before handing an element over, the LSU must read it again if its line is invalidated or evicted at any time between its L1 read and the edge at which the checker accepts it. A snoop that the checker accepts at the same edge as an element of its line covers that element.
 
-An element of a slot may be handed over when the slot's entry is idle (a first issue) or replay issued (after its replay has been taken on the replay port). It stays legal when a squash that takes effect at the very edge of the handover covers it. Every other intake is an error, counted in ``ERROR.INTAKE`` and dropped.
+An element of a slot may be handed over when the slot's entry is idle (a first issue) or replay issued (after its replay has been taken on the replay port). It stays legal when a squash that takes effect at the very edge of the handover covers it. Every other intake is an error, counted in ``ERROR.INTAKE`` and dropped. A slot's entry is idle from the edge at which a retire or flush of it takes effect, so a first issue may be handed over at that edge.
 
 ===========================================================  ==============================================================
 Requests that meet                                           Outcome
@@ -104,14 +104,14 @@ Squashes can come in consecutive cycles, in any slot order. A later squash of an
 Replay
 ------
 
-A replay beat is transferred at an edge at which some bit of ``lsu_replay_valid`` and ``lsu_replay_ready`` are both high. Lane ``n`` of a beat carries slot ``{word, n}`` of one word, so the valid lanes of a beat are consecutive slots of one word. Beats come in replay order from the oldest squashed slot. The LSU executes each replayed element again and hands it over on any intake lane. The replayed address is the one taken at the element's last intake. A beat that is presented is held until it is taken, except that a squash or flush removes lanes at or after its slot at the edge at which it takes effect. ``lsu_replay_ready`` is not registered: a beat taken at an edge is replaced by the next beat, or by no valid lane, from that edge on, so the LSU may hold ``lsu_replay_ready`` high.
+A replay beat is transferred at an edge at which some bit of ``lsu_replay_valid`` and ``lsu_replay_ready`` are both high. Lane ``n`` of a beat carries slot ``{word, n}`` of one word, and only the lanes whose entries are squashed are valid, so a beat can have gaps (valid 1011). Beats come in replay order from the oldest squashed slot. The LSU executes each replayed element again and hands it over on any intake lane. The replayed address is the one taken at the element's last intake. A beat that is presented is held until it is taken, except that a squash or flush removes lanes at or after its slot at the edge at which it takes effect. ``lsu_replay_ready`` is not registered: a beat taken at an edge is replaced by the next beat, or by no valid lane, from that edge on, so the LSU may hold ``lsu_replay_ready`` high.
 
 A replay of a slot squashed because its filter set was full is presented only once every older slot has been performed.
 
 Retire and flush
 ----------------
 
-``rob_retire_valid`` high at an edge retires ``rob_retire_count`` slots, 1 to 7, from the oldest. The retire takes effect at the next edge. The ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot (a retire sampled at edge ``R`` needs every such intake at or before ``R-12``), nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. Retiring a slot that is not performed sets ``ERROR.RETIRE``.
+``rob_retire_valid`` high at an edge retires ``rob_retire_count`` slots, 1 to 7, from the oldest. The retire takes effect at the next edge. The ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot (a retire sampled at edge ``R`` needs every such intake at or before ``R-12``), nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, unless a flush that takes effect at the end of that cycle covers the slot, nor later until that slot has been performed again. Retiring a slot that is not performed sets ``ERROR.RETIRE``.
 
 ``rob_flush_valid`` high at an edge ``Fe`` discards ``rob_flush_slot``, ``F``, and every younger slot. The flush takes effect at ``Fe+1``.
 
