@@ -154,7 +154,7 @@ Case                                                Outcome
 ``rst_core_n`` released                             the synchronized reset is released 2 edges later; the clear sweep runs 64 cycles; then the ready outputs rise and ``STATUS.READY`` is set. An intake or snoop offered in the first cycle after the release waits until then.
 ``rst_reg_n`` asserted                              ``reg_ack`` falls at once. A request in progress is abandoned; a write whose request had reached ``clk_core`` may or may not be performed. The core keeps running and its registers keep their values.
 ``rst_reg_n`` released                              the port takes a new request once its own reset is released (2 ``clk_reg`` edges) and the core side has lowered its acknowledge of any abandoned request.
-``rst_core_n`` asserted during a register access    ``reg_ack`` stays low while the core is in reset, because the core reset is also synchronized into ``clk_reg`` and clears the acknowledge synchronizer. The request is held and is performed after the core's reset ends, on the reset register values; an access acknowledged before the reset is undone by it.
+``rst_core_n`` asserted during a register access    the port samples the core reset on the falling edge of ``clk_reg``. If ``rst_core_n`` is asserted before the falling edge of the cycle in which ``reg_ack`` would rise, ``reg_ack`` stays low while the core is in reset, and the request is held and is performed after the core's reset ends, on the reset register values. If it is asserted after that falling edge, ``reg_ack`` rises at the end of the cycle as usual, and the access, which the core performed before the reset, is undone by it and not performed again. An acknowledge that is already high when the core reset is asserted ends its four-phase handshake as usual, and its access is undone too.
 both resets together                                both sides start from their reset values.
 ==================================================  ==============================================================
 

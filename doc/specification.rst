@@ -211,7 +211,7 @@ Both resets must be applied at power-up, each with its clock running. ``clk_reg`
 
 After ``rst_core_n`` is released, the synchronized reset is released two or three edges later, depending on where the release falls against the clock. The filter banks then write zeros to all 64 rows, one row per cycle in every bank, and the intake and snoop ``ready`` outputs stay low until this sweep ends, 64 cycles after the synchronized release. ``STATUS.READY`` is set at the same time. The retire pointer restarts at epoch 0, slot 0, with every entry idle. The LSU and the ROB must be reset with the core, since the window restarts empty.
 
-A reset of ``clk_reg``'s domain alone leaves the core running and its registers unchanged. A reset of the core alone leaves a register request waiting, and it is performed after the core's reset ends. The Load-order checker interface specification gives the outcomes cycle by cycle.
+A reset of ``clk_reg``'s domain alone leaves the core running and its registers unchanged. A reset of the core alone leaves a register request waiting, and it is performed after the core's reset ends. The register port samples the core reset on the falling edge of ``clk_reg``, so that no flop of ``clk_reg``'s domain takes the reset's asynchronous assertion at its data input, and a reset asserted in the first half of a ``clk_reg`` cycle holds off an acknowledge at the end of that cycle. The Load-order checker interface specification gives the outcomes cycle by cycle.
 
 Scan and clock gating
 ---------------------

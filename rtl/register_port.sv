@@ -33,6 +33,7 @@ module register_port (
   logic        request_q;
   logic        ack_q;
   logic [31:0] rdata_q;
+  logic        core_running;
   logic        core_ack_sync;
   logic        request_start;
   logic        request_end;
@@ -62,24 +63,39 @@ module register_port (
     wdata_pin_q <= reg_wdata;
   end
 
+  // Sample the core reset on the falling edge
+  // The core reset is asserted asynchronously, so it reaches the handshake
+  // only through this stage, which settles before the rising edge. A reset
+  // asserted in the first half of a cycle still holds off the end of a
+  // request at the end of that cycle.
+  sync_cell #(
+    .RESET_VALUE  (1'b0),
+    .FALLING_EDGE (1'b1)
+  ) u_core_reset_sample (
+    .clk   (clk_reg),
+    .rst_n (1'b1),
+    .d     (core_rst_reg_n),
+    .q     (core_running)
+  );
+
   // Bring the core acknowledge over
-  // The core reset, synchronized into this domain, clears the synchronizer
-  // and holds off the end of a request, so that a request open during a core
-  // reset ends only on an acknowledge given after it. The reset of this side
-  // leaves the synchronizer running, so that no request starts before the
-  // core has lowered the acknowledge of an abandoned one.
+  // The sampled core reset clears the synchronizer and holds off the end of
+  // a request, so that a request open during a core reset ends only on an
+  // acknowledge given after it. The reset of this side leaves the
+  // synchronizer running, so that no request starts before the core has
+  // lowered the acknowledge of an abandoned one.
   sync_cell #(
     .RESET_VALUE (1'b0)
   ) u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (core_rst_reg_n),
+    .rst_n (core_running),
     .d     (core_ack_q),
     .q     (core_ack_sync)
   );
 
   // Start a request once the last one is fully closed
   assign request_start = req_pin_q & ~request_q & ~ack_q & ~core_ack_sync;
-  assign request_end = request_q & core_ack_sync & core_rst_reg_n;
+  assign request_end = request_q & core_ack_sync & core_running;
 
   // Hold the request for the core
   always_ff @(posedge clk_reg) begin

@@ -30,7 +30,7 @@ reason = "replay lane n always carries slot {word, n}, so bits [1:0] of each lan
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "both resets are asynchronous inputs, asserted at once and released through a two-stage synchronizer in every domain that they clear"
+reason = "both resets are asynchronous inputs, asserted at once and released through a two-stage synchronizer in every domain that they clear. In clk_reg the core reset reaches the register port's handshake only through a flop that samples it on the falling edge and settles for half a period before a rising-edge flop uses it, so no other flop takes its assertion at a data input"
 
 # Register port, clk_reg to clk_core and back
 # Scan shift needs no entry, because a mode that only shifts the chains is
