@@ -162,17 +162,22 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # the bounds below, and no clock edge, time them.
 set_input_delay 0 [get_ports {rst_core_n rst_reg_n}]
 
-# Bound rst_core_n at one clk_core period. It clears its synchronizer asynchronously, and where the
-# timer follows clear arcs the bound also reaches the ready and valid outputs that the cleared
-# output gates, less their output budget, so that a reset one period ahead of an edge stops every
-# transfer at that edge.
+# Time paths through the clear pins of the reset synchronizers. OpenSTA leaves these arcs out unless
+# told, and without them the bounds below would not reach the flops that the synchronized resets clear.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Bound rst_core_n at one clk_core period. It closes the gates of the ready and valid outputs
+# directly, so the bound less each output's budget holds that path, and a reset one period ahead of
+# an edge stops every transfer at that edge. Through its synchronizer's clear pin the bound also
+# holds the synchronous resets of the core's flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 
-# Drop hold from rst_core_n, because its release is retimed by the two synchronizer stages.
+# Drop hold from rst_core_n. Its release is retimed by the two synchronizer stages, and it opens the
+# output gates while the flops behind them are still cleared.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# Bound rst_reg_n at one clk_reg period, for the same reason as rst_core_n on reg_ack.
+# Bound rst_reg_n at one clk_reg period, for the same reason as rst_core_n, on reg_ack.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
 
-# Drop hold from rst_reg_n, because its release is retimed by the two synchronizer stages.
+# Drop hold from rst_reg_n, for the same reasons as rst_core_n.
 set_false_path -hold -from [get_ports rst_reg_n]

@@ -38,7 +38,7 @@ First round
    * - DR-5
      - Ready stays high for one edge after a reset is asserted, and a transfer is taken into logic that is being cleared.
      - serious
-     - Every ready and valid output is gated by the synchronized reset, which asserts asynchronously. Clock gates are forced on in reset. Each reset has a minimum length.
+     - Every ready and valid output is gated by its domain's reset input, so it falls as soon as the reset is asserted. Clock gates are forced on in reset. Each reset has a minimum length.
      - bench run ``test=resets`` (assertion in every cycle of a handshake)
    * - DR-6
      - An outline sized from synthesis area leaves the routed design above 48%.

@@ -232,7 +232,7 @@ max delay, ``clk_core`` to ``clk_reg``        10 ns                  the held re
                                                                      acknowledge, which takes two ``clk_reg`` edges to return
 no hold check, ``clk_core`` to ``clk_reg``                           the synchronized acknowledge sets the capture edge
 max delay from ``rst_core_n``                 one period             a reset one period ahead of an edge stops every transfer at
-                                                                     that edge, because it clears the gates of ready and valid
+                                                                     that edge, because it closes the gates of ready and valid
 no hold check from ``rst_core_n``                                    its release is retimed by the synchronizer
 max delay from ``rst_reg_n``                  10 ns                  as for ``rst_core_n``, on ``reg_ack``
 no hold check from ``rst_reg_n``                                     as for ``rst_core_n``

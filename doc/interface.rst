@@ -1,7 +1,7 @@
 Load-order checker interface specification
 ==========================================
 
-This document specifies what you see at the ports and registers of ``load_order_checker``, fully enough to build a testbench from. The behaviour behind the ports is in the Load-order checker specification. Cycle ``n`` is the clock period that ends at edge ``n``, and a value registered at edge ``n`` is seen in cycle ``n+1``. Every output comes from a flop, and every ready and valid output is also gated by its domain's synchronized reset.
+This document specifies what you see at the ports and registers of ``load_order_checker``, fully enough to build a testbench from. The behaviour behind the ports is in the Load-order checker specification. Cycle ``n`` is the clock period that ends at edge ``n``, and a value registered at edge ``n`` is seen in cycle ``n+1``. Every output comes from a flop, and every ready and valid output is also gated by its domain's reset input.
 
 Ports
 -----

@@ -196,7 +196,7 @@ Clock          Period       Domain
 
 In scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` high. In functional mode (``func``) ``scan_en`` is low.
 
-Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. The synchronized reset resets the logic synchronously, because ASAP7's scan flops have no asynchronous reset. Every ready and valid output of the core domain is gated by a copy of the synchronized reset that drives nothing else, so that it falls at once when the reset is asserted without waiting on the core reset's buffer tree. There are two copies, one for ``lsu_ld_ready`` and one for the squash, replay and snoop outputs, each a reset synchronizer fed by the reset before it. They release two and four edges after the core's reset, while every gated flop is still cleared. The clock gates of flops are forced on while their domain's reset is asserted, so that every synchronous reset sees its clock. The SRAM clock gates follow their accesses alone, in reset too, because the macros have no reset.
+Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. The synchronized reset resets the logic synchronously, because ASAP7's scan flops have no asynchronous reset. Every ready and valid output is gated by its domain's reset input itself, so that it falls as soon as the reset is asserted, without passing a synchronizer or the core reset's buffer tree. The flops behind the gates are cleared within two edges of the assertion and stay clear until the synchronized reset is released, so the gates need no synchronized copy, and a release opens them while the flops are still cleared. The clock gates of flops are forced on while their domain's reset is asserted, so that every synchronous reset sees its clock. The SRAM clock gates follow their accesses alone, in reset too, because the macros have no reset.
 
 ==============  ============================  ==========================================================
 Reset           Minimum length                Clears

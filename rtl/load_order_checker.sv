@@ -58,8 +58,6 @@ module load_order_checker
 
   // Synchronized resets
   logic core_rst_n;
-  logic intake_port_rst_n;
-  logic output_port_rst_n;
   logic reg_rst_n;
   logic core_rst_reg_n;
 
@@ -180,27 +178,6 @@ module load_order_checker
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .rst_out_n (core_rst_n)
-  );
-
-  // Core reset copies for the port gates
-  // The core's synchronized reset fans out to every flop, and its buffer
-  // tree costs the LSU outputs their budget. These copies drive only the
-  // ready and valid gates, one for the intake pins and one for the squash,
-  // replay and snoop pins, so that each can sit by its own pins. Each takes
-  // the reset before it in the chain, because synchronizers of one input
-  // would be merged in synthesis. They assert with the core's reset and
-  // release two and four edges later, while every gated flop is still
-  // cleared.
-  reset_sync u_intake_port_reset_sync (
-    .clk       (clk_core),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (intake_port_rst_n)
-  );
-
-  reset_sync u_output_port_reset_sync (
-    .clk       (clk_core),
-    .rst_in_n  (intake_port_rst_n),
-    .rst_out_n (output_port_rst_n)
   );
 
   reset_sync u_reg_reset_sync (
@@ -522,16 +499,20 @@ module load_order_checker
     .access_rdata   (access_rdata)
   );
 
-  // Gate ready and valid outputs by the synchronized resets
-  // The synchronized reset asserts at once, so no transfer is taken at the
-  // edge after a reset is asserted.
-  assign lsu_ld_ready = lane_ready & {LANES{intake_port_rst_n}};
-  assign snoop_l2_ready = snoop_l2_ready_q & output_port_rst_n;
-  assign snoop_l1_ready = snoop_l1_ready_q & output_port_rst_n;
-  assign lsu_squash_valid = squash_valid_q & output_port_rst_n;
+  // Gate ready and valid outputs by the reset inputs
+  // The gates take the reset pins themselves, so that a reset asserted one
+  // period ahead of an edge stops every transfer at that edge without
+  // passing a synchronizer or the core reset's buffer tree. The flops behind
+  // the gates are cleared within two edges of the assertion and stay clear
+  // until the synchronized reset is released, so the gates need no
+  // synchronized copy.
+  assign lsu_ld_ready = lane_ready & {LANES{rst_core_n}};
+  assign snoop_l2_ready = snoop_l2_ready_q & rst_core_n;
+  assign snoop_l1_ready = snoop_l1_ready_q & rst_core_n;
+  assign lsu_squash_valid = squash_valid_q & rst_core_n;
   assign lsu_squash_slot = squash_slot_q;
-  assign lsu_replay_valid = replay_valid & {LANES{output_port_rst_n}};
-  assign reg_ack = port_ack & reg_rst_n;
+  assign lsu_replay_valid = replay_valid & {LANES{rst_core_n}};
+  assign reg_ack = port_ack & rst_reg_n;
 
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = '0;
