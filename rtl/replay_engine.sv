@@ -144,25 +144,39 @@ module replay_engine
   // position is compared after this cycle's advance, because lanes of the
   // word presented at the squash's effect edge are removed again. A squash
   // at or after a flush of the same edge is void. The position never stays
-  // behind the retire pointer. Every choice but the advance comes straight
-  // from flops, so the scan of the word only drives the last mux.
+  // behind the retire pointer, and a retire too is compared after the
+  // advance. The lanes read at this edge stay squashed in the window until
+  // the next edge, and a position moved back onto them would read them again.
+  // Every choice but the advance comes straight from flops, so the scan of
+  // the word only drives the last mux.
   word_t next_word;
+  slot_t word_start;
   slot_t retire_end;
   slot_t squash_target;
   logic squash_live;
   logic flush_moves;
   logic retire_moves;
+  logic retire_passes_word;
+  logic [LANES-1:0] retire_passes_lane;
   logic step;
   slot_t position_next;
 
   assign next_word = (position_word == word_t'(WORDS - 1)) ? '0 : position_word + 1'b1;
+  assign word_start = {next_word, 2'b00};
   assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
   assign squash_target = slot_before(squash_slot_q, retire_end, pointer) ? retire_end : squash_slot_q;
 
   assign squash_live = squash_valid_q & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer));
   assign flush_moves = flush_valid_q & slot_at_or_after(position, flush_slot_q, pointer);
   assign retire_moves = slot_before(position, retire_end, pointer);
+  assign retire_passes_word = slot_before(word_start, retire_end, pointer);
   assign step = ~|lane_offered | can_take;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      retire_passes_lane[lane] = slot_before({position_word, 2'(lane)}, retire_end, pointer);
+    end
+  end
 
   // Settle every outcome but the scan's from flops
   // The scan of the word settles late, so the next position is worked out
@@ -192,11 +206,11 @@ module replay_engine
                        squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
     hold_next = settle(position, slot_before(squash_slot_q, position, pointer), squash_live, 1'b0,
                        squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
-    word_next = settle({next_word, 2'b00}, slot_before(squash_slot_q, {next_word, 2'b00}, pointer), squash_live, 1'b0,
-                       squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
+    word_next = settle(word_start, slot_before(squash_slot_q, word_start, pointer), squash_live, 1'b0,
+                       squash_target, flush_moves, flush_slot_q, retire_passes_word, retire_end);
     for (int lane = 0; lane < LANES; lane++) begin
       stop_next[lane] = settle({position_word, 2'(lane)}, slot_before(squash_slot_q, {position_word, 2'(lane)}, pointer), squash_live, 1'b0,
-                               squash_target, flush_moves, flush_slot_q, retire_moves, retire_end);
+                               squash_target, flush_moves, flush_slot_q, retire_passes_lane[lane], retire_end);
     end
   end
 
