@@ -79,6 +79,7 @@ module element_window
   logic [WINDOW_DEPTH-1:0] hold;
   logic [WINDOW_DEPTH-1:0] tracked;
   logic [WINDOW_DEPTH-1:0] pending;
+  logic [WINDOW_DEPTH-1:0] was_open;
   logic [7:0] bankset [WINDOW_DEPTH];
   logic [1:0] way [WINDOW_DEPTH];
 
@@ -130,12 +131,31 @@ module element_window
     copy_limit_slot <= flush_slot_q;
   end
 
+  // Keep the replay issue for one more cycle
+  // An entry that became replay issued at the edge that accepted an element
+  // was still squashed when the element came, so that intake is an error.
+  logic [LANES-1:0] issued_valid;
+  logic [5:0] issued_word;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      issued_valid <= '0;
+    end else begin
+      issued_valid <= replay_issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    issued_word <= replay_issue_word;
+  end
+
   // Classify the intake lanes
   // Of two lanes with one slot only the lower one may write, so each lane
   // is checked against the lower ones before the slots are decoded.
   slot_t lane_slot [LANES];
   logic [LANES-1:0] lane_unique;
   logic [LANES-1:0] lane_copy_squash;
+  logic [LANES-1:0] lane_issued;
   logic [LANES-1:0] lane_flushed;
   logic [15:0] lane_high [LANES];
   logic [15:0] lane_low [LANES];
@@ -154,6 +174,7 @@ module element_window
       lane_copy_squash[lane] = copy_valid
                              & slot_at_or_after(lane_slot[lane], copy_slot, pointer)
                              & ~(copy_limit & slot_at_or_after(lane_slot[lane], copy_limit_slot, pointer));
+      lane_issued[lane] = issued_valid[lane_slot[lane][1:0]] & (issued_word == lane_slot[lane][7:2]);
       lane_flushed[lane] = flush_valid_q
                          & slot_in_range(lane_slot[lane], WINDOW_DEPTH)
                          & slot_at_or_after(lane_slot[lane], flush_slot_q, pointer);
@@ -229,13 +250,14 @@ module element_window
   logic [WINDOW_DEPTH-1:0] entry_change;
   logic [WINDOW_DEPTH-1:0] entry_unperformed;
   logic [WINDOW_DEPTH-1:0] entry_open;
-  logic [WINDOW_DEPTH-1:0] entry_late;
+  logic [WINDOW_DEPTH-1:0] entry_was_open;
   logic [WINDOW_DEPTH-1:0] entry_left;
   logic [WINDOW_DEPTH-1:0] entry_retire_error;
   logic [1:0] state_next [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0] hold_next;
   logic [WINDOW_DEPTH-1:0] tracked_next;
   logic [WINDOW_DEPTH-1:0] pending_next;
+  logic [WINDOW_DEPTH-1:0] was_open_next;
   logic [7:0] bankset_next [WINDOW_DEPTH];
   logic [1:0] way_next [WINDOW_DEPTH];
 
@@ -273,13 +295,17 @@ module element_window
     end
 
     // Decide the events of this edge
-    // An intake accepted at the previous squash's effect edge may find the
-    // entry already squashed by it, and is still taken.
+    // An element is judged one edge after it was accepted, and a squash or
+    // replay issue at that edge can have changed its entry since. The entry
+    // is then judged by was_open, which records whether it could take an
+    // element at the last edge that clocked it. Every squash and replay
+    // issue enables the entry's clock, so that edge is the accepting one.
     assign free = retire_mask[entry] | flush_mask[entry];
     assign entry_open[entry] = ~retire_mask[entry] & (is_idle | is_replay_issued);
-    assign entry_late[entry] = ~retire_mask[entry] & is_squashed;
+    assign entry_was_open[entry] = ~retire_mask[entry] & ~is_performed & was_open[entry];
     assign lane_write = lane_hit & ~{LANES{flush_mask[entry]}}
-                      & ({LANES{entry_open[entry]}} | ({LANES{entry_late[entry]}} & lane_copy_squash));
+                      & (({LANES{entry_open[entry]}} & ~lane_issued)
+                       | ({LANES{entry_was_open[entry]}} & (lane_issued | lane_copy_squash)));
     assign intake = |lane_write;
     assign intake_squashed = squash_mask[entry] | |(lane_write & lane_copy_squash);
     assign squash_hit = squash_mask[entry] & ~is_idle;
@@ -317,6 +343,7 @@ module element_window
     assign way_next[entry] = alloc_any ? location_in[1:0] : way[entry];
     assign pending_next[entry] = ~free & (intake | (~alloc_any & pending[entry]));
     assign hold_next[entry] = ~free & ~intake & (|(alloc_hit & alloc_full_squash) | hold[entry]);
+    assign was_open_next[entry] = free | (~intake & (is_idle | is_replay_issued));
     assign bankset_next[entry] = intake ? bankset_in : bankset[entry];
     // Enable the clock on any event that may touch the entry
     // The enable leaves out the entry's state, which the next-state logic
@@ -358,6 +385,7 @@ module element_window
     logic [GROUP_ENTRIES-1:0] hold_q;
     logic [GROUP_ENTRIES-1:0] tracked_q;
     logic [GROUP_ENTRIES-1:0] pending_q;
+    logic [GROUP_ENTRIES-1:0] was_open_q;
     logic [7:0] bankset_q [GROUP_ENTRIES];
     logic [1:0] way_q [GROUP_ENTRIES];
 
@@ -375,11 +403,13 @@ module element_window
           hold_q[index] <= 1'b0;
           tracked_q[index] <= 1'b0;
           pending_q[index] <= 1'b0;
+          was_open_q[index] <= 1'b1;
         end else begin
           state_q[index] <= state_next[GROUP_ENTRIES*group + index];
           hold_q[index] <= hold_next[GROUP_ENTRIES*group + index];
           tracked_q[index] <= tracked_next[GROUP_ENTRIES*group + index];
           pending_q[index] <= pending_next[GROUP_ENTRIES*group + index];
+          was_open_q[index] <= was_open_next[GROUP_ENTRIES*group + index];
         end
       end
     end
@@ -396,28 +426,30 @@ module element_window
       assign hold[GROUP_ENTRIES*group + index] = hold_q[index];
       assign tracked[GROUP_ENTRIES*group + index] = tracked_q[index];
       assign pending[GROUP_ENTRIES*group + index] = pending_q[index];
+      assign was_open[GROUP_ENTRIES*group + index] = was_open_q[index];
       assign bankset[GROUP_ENTRIES*group + index] = bankset_q[index];
       assign way[GROUP_ENTRIES*group + index] = way_q[index];
     end
   end
 
   // Intake results
-  // Each lane reads the open and late bits of its own slot, so the verdict
-  // starts at the entry flops and does not wait for the entry decode. It
-  // takes the same terms as the entry write, with lane_flushed standing for
-  // the flush range.
+  // Each lane reads the open and was_open bits of its own slot, so the
+  // verdict starts at the entry flops and does not wait for the entry
+  // decode. It takes the same terms as the entry write, with lane_flushed
+  // standing for the flush range.
   logic [MAX_DEPTH-1:0] open_all;
-  logic [MAX_DEPTH-1:0] late_all;
+  logic [MAX_DEPTH-1:0] was_open_all;
   logic [LANES-1:0] keep_next;
 
   assign open_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, entry_open};
-  assign late_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, entry_late};
+  assign was_open_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, entry_was_open};
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       keep_next[lane] = lane_unique[lane]
                       & ~lane_flushed[lane]
-                      & (open_all[lane_slot[lane]] | (late_all[lane_slot[lane]] & lane_copy_squash[lane]));
+                      & ((open_all[lane_slot[lane]] & ~lane_issued[lane])
+                       | (was_open_all[lane_slot[lane]] & (lane_issued[lane] | lane_copy_squash[lane])));
     end
   end
 
@@ -535,15 +567,21 @@ module element_window
     end
   end
 
-  // Bound it by the flush sampled at the last edge
-  // That flush takes effect at the next edge, whose snoops must already see
-  // it, so the flush slot is taken when it is at or before the found slot,
-  // or when nothing was found. The bound is applied after the register
-  // because the flush pins arrive late and the search spans the window.
+  // Bound it by the flush and squash that take effect at the next edge
+  // Snoops accepted at that edge must already see both, so the oldest of
+  // the found slot, the flush slot and the squash slot is taken. A squash at
+  // or after the flush slot is void. The bounds are applied after the
+  // register because the flush pins arrive late, the squash slot is
+  // registered at the same edge as the found slot, and the search spans the
+  // window.
   logic take_flush;
+  logic take_squash;
 
   assign take_flush = flush_valid_q & (~found_valid_q | slot_at_or_after(found_q, flush_slot_q, pointer));
-  assign oldest_unperformed = take_flush ? flush_slot_q : found_q;
+  assign take_squash = squash_valid_q
+                     & (~found_valid_q | slot_at_or_after(found_q, squash_slot_q, pointer))
+                     & ~(flush_valid_q & slot_at_or_after(squash_slot_q, flush_slot_q, pointer));
+  assign oldest_unperformed = take_squash ? squash_slot_q : (take_flush ? flush_slot_q : found_q);
 
   // Feed the replay engine the found slot
   // A held entry at or after the flush is removed by the flush anyway, so the

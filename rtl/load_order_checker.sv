@@ -412,6 +412,7 @@ module load_order_checker
     .retire_count_q      (retire_count_q),
     .flush_valid_q       (flush_valid_q),
     .flush_slot_q        (flush_slot_q),
+    .flush_mask          (flush_mask),
     .squash_valid_q      (squash_valid_q),
     .squash_slot_q       (squash_slot_q),
     .squash_mask         (squash_mask),

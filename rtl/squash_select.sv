@@ -14,6 +14,7 @@ module squash_select
   input  logic [2:0]              retire_count_q,
   input  logic                    flush_valid_q,
   input  logic [7:0]              flush_slot_q,
+  input  logic [WINDOW_DEPTH-1:0] flush_mask,
 
   output logic                    squash_valid_q,
   output logic [7:0]              squash_slot_q,
@@ -42,6 +43,14 @@ module squash_select
     match_pointer <= pointer;
   end
 
+  // Take the flush range from the retire unit
+  // The range is decoded from the live pointer. The copy taken with the
+  // match vector lags it by the retires since, and a slot retired in that
+  // time may already be flushed again as the youngest slot.
+  logic [MAX_DEPTH-1:0] flush_all;
+
+  assign flush_all = {{(MAX_DEPTH - WINDOW_DEPTH){1'b0}}, flush_mask};
+
   // Stage 4: oldest candidate of each group
   // A group reports its oldest candidate at or after the pointer if it has
   // one, else its lowest, and marks which of the two it found.
@@ -52,10 +61,7 @@ module squash_select
   logic [GROUPS-1:0][3:0] group_index;
 
   always_comb begin
-    candidates = match_q;
-    if (flush_valid_q) begin
-      candidates = candidates & ~slot_range_mask(flush_slot_q, match_pointer, WINDOW_DEPTH);
-    end
+    candidates = match_q & ~flush_all;
     upper_candidates = candidates & slot_thermometer(match_pointer);
     for (int group = 0; group < GROUPS; group++) begin
       logic [3:0] upper_index;
@@ -96,8 +102,11 @@ module squash_select
   end
 
   // Stage 5: choice of group
-  // A group whose oldest candidate is at or after the flush slot holds only
-  // such candidates, so the whole group is dropped.
+  // A group whose oldest candidate lies in the flush range holds only such
+  // candidates, so the whole group is dropped. The groups are ordered from
+  // the pointer copy and the range from the live pointer. Both give every
+  // candidate the same order, because the ROB's retire rule keeps each
+  // candidate live until its squash has taken effect.
   logic [GROUPS-1:0] group_live;
   logic [GROUPS-1:0] live_upper;
   logic [3:0] upper_group;
@@ -107,8 +116,9 @@ module squash_select
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_live[group] = group_any_q[group]
-                        & ~(flush_valid_q & slot_at_or_after({4'(group), group_index_q[group]}, flush_slot_q, group_pointer));
+      logic [15:0] group_flush;
+      group_flush = flush_all[16*group +: 16];
+      group_live[group] = group_any_q[group] & ~group_flush[group_index_q[group]];
     end
     live_upper = group_live & group_upper_q;
     upper_group = '0;
@@ -157,7 +167,7 @@ module squash_select
 
   assign retire_end = retire_valid_q ? slot_add(pointer, {5'b0, retire_count_q}, WINDOW_DEPTH) : pointer;
   assign slot_retired = slot_before(slot_q, retire_end, slot_pointer);
-  assign slot_flushed = flush_valid_q & slot_at_or_after(slot_q, flush_slot_q, slot_pointer);
+  assign slot_flushed = flush_valid_q & slot_at_or_after(slot_q, flush_slot_q, pointer);
 
   logic squash_valid_next;
   slot_t squash_slot_next;
