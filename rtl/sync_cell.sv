@@ -16,12 +16,15 @@ module sync_cell #(
   if (FALLING_EDGE) begin : gen_falling
     // Sample on the falling edge
     // The single stage has half a period to settle before the rising edge
-    // that uses it, for a signal that must act within one cycle.
+    // that uses it, for a signal that must act within one cycle. It holds
+    // the sample inverted, so that its flop drives a net of this wrapper
+    // alone and keeps the wrapper's name, by which the scan swap leaves it
+    // a plain flop.
     always_ff @(negedge clk) begin
-      capture_q <= d;
+      capture_q <= ~d;
     end
 
-    assign settle_q = capture_q;
+    assign settle_q = ~capture_q;
   end else begin : gen_rising
     // Sample the foreign signal
     always_ff @(posedge clk) begin
