@@ -40,7 +40,7 @@ The window
 
 The element window holds one entry for every slot, in circular program order. The retire pointer names the oldest live slot, and every slot is live, from the retire pointer round to the slot before it. Slot order in this document is always this circular order: slot ``a`` is older than slot ``b`` when ``a`` comes first counting from the retire pointer.
 
-Each entry holds the following state, 15 flops.
+Each entry holds the following state, 16 flops.
 
 ==========  =====  ============================================================
 Field       Bits   Meaning
@@ -51,6 +51,7 @@ tracked     1      the entry's way in the filter holds its line
 pending     1      an intake of the entry has not finished its filter allocation
 bankset     8      line bits [7:0] of its element (bank and set)
 way         2      its way in the filter, valid while tracked
+was_open    1      the entry could take an element at the last edge that clocked it
 ==========  =====  ============================================================
 
 The state changes as follows.
@@ -108,12 +109,12 @@ A snoop of line ``L`` accepted at edge ``T0`` matches the entries that are perfo
 
 For the second case, every snoop is compared in its cycle 2 with the lines of all accepted elements whose filter row has not been written: the elements in the intake lanes and in the bank queue of the snoop's bank. Each stays in that set from the edge that accepts it until the edge that writes its row. An equal line sets the snoop's pending match. Pending entries of the same bankset are then matched, which can include an element of another line of the same set that is also in flight. That extra squash is allowed.
 
-Early, for a snoop, is judged against a snapshot of the oldest unperformed slot taken when the snoop is accepted, and never against the live pointer. The window's value lags intake by up to three edges, so the snapshot can be older than the true oldest unperformed slot at ``T0``. It is never younger, because the window presents at once the effect of every flush and squash that has taken effect, before its own state has caught up. An element accepted at or before ``T0`` is therefore always counted as early when some older slot was not performed at ``T0`` (the squash is owed), and may be counted when some older slot was performed only at ``T0-2`` or later (the squash is allowed).
+Early, for a snoop, is judged against a snapshot of the oldest unperformed slot taken when the snoop is accepted, and never against the live pointer. The window's value lags intake by up to three edges, so the snapshot can be older than the true oldest unperformed slot at ``T0``. It is never younger, because the window presents the effect of every flush and squash from the edge at which it takes effect, before its own state has caught up. A snoop accepted at the edge at which a squash and a flush take effect together is judged with both. An element accepted at or before ``T0`` is therefore always counted as early when some older slot was not performed at ``T0`` (the squash is owed), and may be counted when some older slot was performed only at ``T0-2`` or later (the squash is allowed).
 
 Squash
 ^^^^^^
 
-The matches of both channels and the full-set squashes of every bank form one match vector per cycle. The squash slot ``S`` is its oldest slot, searched from a copy of the retire pointer taken with the vector. ``lsu_squash_valid`` and ``lsu_squash_slot`` are registered at the end of snoop cycle 6, and the squash takes effect at the next edge, the one that ends the cycle in which ``lsu_squash_valid`` is high.
+The matches of both channels and the full-set squashes of every bank form one match vector per cycle. The squash slot ``S`` is its oldest slot, searched from a copy of the retire pointer taken with the vector. A flush that takes effect while the search runs removes the candidates in its range, which is judged from the live retire pointer, because a slot that has retired since the copy may already be live again as the youngest slot and be flushed. ``lsu_squash_valid`` and ``lsu_squash_slot`` are registered at the end of snoop cycle 6, and the squash takes effect at the next edge, the one that ends the cycle in which ``lsu_squash_valid`` is high.
 
 At that edge every performed or replay-issued entry at or after ``S`` becomes squashed. Every element at or after ``S`` accepted up to and including that edge is squashed too. Those still between the intake pins and the window carry the squash with them and reach their entries squashed. Such an element is a legal intake even though its entry is already squashed when it arrives, because the squash took effect at the edge that accepted it. A squash whose slot has retired before the squash is registered is dropped. After that edge the LSU cancels every element at or after ``S`` that it has not handed over. A first issue it executes again itself, and a replay that it holds it drops, because the checker replays it again. At the same edge the replay engine drops every slot at or after ``S`` from its read stage and its output.
 
