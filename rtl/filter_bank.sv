@@ -382,7 +382,12 @@ module filter_bank
   assign alloc_seq = alloc_seq_q;
   assign alloc_tracked = alloc_tracked_q;
   assign alloc_way = alloc_way_q;
-  assign alloc_full_squash = alloc_full_squash_q;
+
+  // Qualify the full-set squash
+  // The early test means nothing once the element's slot has retired, and a
+  // flush at the apply edge discards the element, so the squash also needs
+  // the window's keep. The AND sits after both flops, off the read data path.
+  assign alloc_full_squash = alloc_full_squash_q & alloc_keep_q;
   assign error_parity = error_parity_q;
 
   // Answer the snoop in its compare cycle

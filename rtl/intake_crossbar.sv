@@ -5,6 +5,7 @@ module intake_crossbar
 (
   input  logic                                      clk_core,
   input  logic                                      core_rst_n,
+  input  seq_t                                      retire_ptr_next,
 
   input  logic [LANES-1:0]                          lane_head_valid,
   input  logic [LANES-1:0]                          lane_head_kill,
@@ -30,6 +31,7 @@ module intake_crossbar
   input  logic [BANKS-1:0]                          bank_sweep_done,
   input  logic [BANKS-1:0]                          bank_error_parity,
   input  logic [BANKS-1:0]                          alloc_done,
+  input  logic [BANKS-1:0]                          alloc_keep,
   input  logic [BANKS-1:0]                          alloc_tracked,
   input  logic [BANKS-1:0]                          alloc_full_squash,
   output logic                                      sweep_done,
@@ -94,6 +96,41 @@ module intake_crossbar
     end
   end
 
+  // Keep a copy of the retire pointer beside the lanes
+  // The copy loads the retire unit's next pointer at every edge, so it equals
+  // the shared pointer once a reset has lasted two edges. It is left without a
+  // reset so that synthesis cannot merge it into the shared flops. Their wide
+  // fanout already makes the lanes' flush kill the latest input of the replay
+  // write enable, and the compare below must not come later still.
+  slot_t  pointer_slot_q;
+  epoch_t pointer_epoch_q;
+  epoch_t pointer_epoch_after_q;
+
+  always_ff @(posedge clk_core) begin
+    pointer_slot_q <= seq_slot(retire_ptr_next);
+    pointer_epoch_q <= seq_epoch(retire_ptr_next);
+    pointer_epoch_after_q <= seq_epoch(retire_ptr_next) + 1'b1;
+  end
+
+  // Check that each head's slot is live
+  // A head can wait in its lane past the retire of its slot, and the slot's
+  // next element may have written the replay word by then. Such a head writes
+  // no replay word. It still goes to its filter bank, and the window drops
+  // the result.
+  logic [LANES-1:0] head_live;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot_t  head_slot;
+      epoch_t head_epoch;
+      logic   head_upper;
+      head_slot = seq_slot(lane_head_seq[lane]);
+      head_epoch = seq_epoch(lane_head_seq[lane]);
+      head_upper = head_slot >= pointer_slot_q;
+      head_live[lane] = (head_upper & (head_epoch == pointer_epoch_q)) | (~head_upper & (head_epoch == pointer_epoch_after_q));
+    end
+  end
+
   // Steer granted lanes to the bank queues and replay banks
   // A lane killed by a flush in this cycle may still be granted, and then
   // neither pushes nor writes.
@@ -116,7 +153,7 @@ module intake_crossbar
           bank_push_seq[bank] = bank_push_seq[bank] | head_seq;
         end
         if (lane_pop[lane] && replay_bank[lane] == 2'(bank)) begin
-          replay_write[bank] = replay_write[bank] | ~lane_head_kill[lane];
+          replay_write[bank] = replay_write[bank] | (~lane_head_kill[lane] & head_live[lane]);
           replay_write_word[bank] = replay_write_word[bank] | head_seq[SLOT_BITS-1:2];
           replay_write_addr[bank] = replay_write_addr[bank] | head_addr;
         end
@@ -154,6 +191,7 @@ module intake_crossbar
   assign error_parity = |bank_error_parity;
 
   // Count events
+  // An allocation result counts only when the window keeps it.
   always_comb begin
     event_intake = '0;
     event_full_set = '0;
@@ -163,7 +201,7 @@ module intake_crossbar
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       event_full_set = event_full_set + 3'(alloc_full_squash[bank]);
-      event_untracked = event_untracked + 3'(alloc_done[bank] && !alloc_tracked[bank] && !alloc_full_squash[bank]);
+      event_untracked = event_untracked + 3'(alloc_done[bank] && alloc_keep[bank] && !alloc_tracked[bank] && !alloc_full_squash[bank]);
     end
   end
 

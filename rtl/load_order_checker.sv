@@ -255,6 +255,7 @@ module load_order_checker
   intake_crossbar u_intake_crossbar (
     .clk_core            (clk_core),
     .core_rst_n          (core_rst_n),
+    .retire_ptr_next     (retire_ptr_next),
     .lane_head_valid     (lane_head_valid),
     .lane_head_kill      (lane_head_kill),
     .lane_head_addr      (lane_head_addr),
@@ -275,6 +276,7 @@ module load_order_checker
     .bank_sweep_done     (bank_sweep_done),
     .bank_error_parity   (bank_error_parity),
     .alloc_done          (alloc_done),
+    .alloc_keep          (alloc_keep),
     .alloc_tracked       (alloc_tracked),
     .alloc_full_squash   (alloc_full_squash),
     .sweep_done          (sweep_done),
