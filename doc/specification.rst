@@ -123,7 +123,7 @@ Flush and retire
 
 A flush at slot ``F`` discards ``F`` and every younger slot, with no replay. It takes effect at the edge after the one that samples ``rob_flush_valid``. It covers every element at or after ``F`` accepted up to and including the sampling edge. Every such element that a lane or a bank holds at the effect edge, in a lane buffer, a bank queue, a row read or a compare, is killed and updates no entry. A squash that takes effect at the same edge as the flush applies only to slots older than ``F``, both in the window and for the elements accepted at that edge. From the cycle after the flush takes effect, no squash or replay is presented for an element that the flush discarded. A squash or replay at or after ``F`` that is presented in the cycle in which the flush takes effect is dropped by the LSU.
 
-Retire frees ``rob_retire_count`` slots from the retire pointer, at the edge after the one that samples ``rob_retire_valid``. Retiring a slot that is not performed sets ``ERROR.RETIRE`` and frees it all the same. An allocation that finishes after its element has retired or been flushed updates no entry: every element carries its full sequence number, and the window ignores a result whose number is no longer live or whose element was flushed.
+Retire frees ``rob_retire_count`` slots from the retire pointer, at the edge after the one that samples ``rob_retire_valid``. Retiring a slot that is not performed sets ``ERROR.RETIRE`` and frees it all the same. An allocation that finishes after its element has retired or been flushed updates no entry: every element carries its full sequence number, and the window ignores a result whose number is no longer live or whose element was flushed. Such a result neither squashes the element for a full set nor counts in ``FULL_SET_COUNT`` or ``UNTRACKED_COUNT``.
 
 The vector ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot, nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. The ROB can therefore act on a registered copy of the squash. The 12 cycles cover the worst case: an element counted early because an older slot was performed at ``T0-2``, a squash registered 8 cycles after ``T0`` and seen in the next cycle, and the ROB's registered reaction one cycle later. No squash, owed or allowed, can then name a slot that retires before the squash has taken effect.
 
@@ -152,7 +152,7 @@ A+1        entry checked and written (performed, or squashed when a squash carri
 A+2 on     element leaves its lane for its filter bank's queue and writes its replay word
 =========  ===================================================================================
 
-An element that is dropped as an error or by a flush leaves its lane at ``A+2`` without going further. The crossbar moves at most one element into each filter bank queue and one address into each replay bank per cycle. An element leaves its lane only when both its bank queue has room and its replay bank is free in that cycle, and lanes take turns.
+An element that is dropped as an error or by a flush leaves its lane at ``A+2`` without going further. An element that leaves its lane after its slot has retired writes no replay word, because the slot's next element may already have written it. It still goes to its filter bank, and the window drops its allocation result. The crossbar moves at most one element into each filter bank queue and one address into each replay bank per cycle. An element leaves its lane only when both its bank queue has room and its replay bank is free in that cycle, and lanes take turns.
 
 Allocation
 ^^^^^^^^^^
