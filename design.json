@@ -63,7 +63,8 @@
       "+test=review",
       "+test=fullset",
       "+test=window",
-      "+test=corners"
+      "+test=corners",
+      "+test=races"
     ],
     "timescale": "1ns/1ps"
   },

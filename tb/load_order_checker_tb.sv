@@ -462,6 +462,15 @@ module load_order_checker_tb;
   longint      beat_edges [$];
   int          beat_words [$];
 
+  // Replay lanes taken, each with its slot and address
+  typedef struct {
+    longint      taken_at;
+    int          slot;
+    logic [51:0] addr;
+  } replay_rec_t;
+
+  replay_rec_t replay_log [$];
+
   typedef struct {
     longint edge_a;
     longint pos;
@@ -870,6 +879,8 @@ module load_order_checker_tb;
   function automatic void background(longint n);
     while (intake_log.size() > 512)
       void'(intake_log.pop_front());
+    while (replay_log.size() > 512)
+      void'(replay_log.pop_front());
     if (producer_on && !producer_busy && n >= producer_next && mailbox_flag.size() > 0) begin
       int line;
       if (producer_plan.size() == 0) begin
@@ -1223,6 +1234,7 @@ module load_order_checker_tb;
       int s = s_rp_slot[l];
       count_event(EV_REPLAY, 1);
       trace($sformatf("%0d REPLAY %0d %0h %0h", n, l, s, s_rp_addr[l]));
+      replay_log.push_back('{n, s, s_rp_addr[l]});
       if (ref_st[s] != R_SQ) begin
         fail($sformatf("replay of slot %0d, which is not squashed (state %s)", s, ref_st[s].name()));
       end else begin
@@ -2047,6 +2059,7 @@ module load_order_checker_tb;
     beat_words.delete();
     latency_log.delete();
     intake_log.delete();
+    replay_log.delete();
   endfunction
 
   function automatic int squashes_since(longint from_edge);
@@ -4250,6 +4263,786 @@ module load_order_checker_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Run: events that meet at one edge
+
+  int race_case;
+
+  // Lines of held-back elements that fill the window, in sets that no case line uses
+  int filler_lines [$];
+
+  function automatic void fill_to(longint upto);
+    if (filler_lines.size() == 0)
+      for (int i = 0; i < 8; i++)
+        filler_lines.push_back(fresh_line(2 + i % 2, 56 + i / 2));
+    while (prog_end < upto) begin
+      int pick = int'(prog_end % 8);
+      void'(add_elem(filler_lines[pick], rnd(64)));
+    end
+  endfunction
+
+  function automatic int case_line(int bank);
+    return fresh_line(bank, rnd(56));
+  endfunction
+
+  // Elements of one bank, each in a set of its own and none in `avoid`
+  function automatic void add_flood(int bank, int avoid, int count, ref longint items [$]);
+    for (int i = 0; i < count; i++)
+      items.push_back(add_elem(fresh_line(bank, (avoid + 1 + i) % 56), rnd(64)));
+  endfunction
+
+  // Keep a bank busy from both snoop channels
+  // Each channel offers a line of the bank whenever its queue is empty. No element reads these
+  // lines, so the snoops squash nothing.
+  int press_bank = -1;
+  int press_lines [$];
+  int press_next;
+
+  always @(posedge clk_core)
+    if (engine_on && press_bank >= 0)
+      for (int c = 0; c < 2; c++)
+        if (snoop_q[c].size() == 0) begin
+          snoop_push(c, press_lines[press_next], 0, 0);
+          press_next = (press_next + 1) % press_lines.size();
+        end
+
+  function automatic void press_start(int bank);
+    press_lines.delete();
+    for (int i = 0; i < 6; i++)
+      press_lines.push_back(case_line(bank));
+    press_next = 0;
+    press_bank = bank;
+  endfunction
+
+  // Load bank 0 from lanes 0 to 2 and both snoop channels, and queue the oldest element in lane 2
+  // behind another. Lane 2 is offered more elements right after it, so it holds the element and
+  // the next one until the element leaves, and takes the one after at the following edge.
+  task automatic queue_in_lane(input longint first, ref longint flood [$], output longint accept,
+                               output longint left_at, input string what);
+    press_start(0);
+    for (int i = 0; i < flood.size() - 6; i++)
+      issue(flood[i], (i < 3) ? 2 : i % 2, 0);
+    wait_performed(flood[1], 60, what);
+    issue(first, 2, 0);
+    for (int i = flood.size() - 6; i < flood.size(); i++)
+      issue(flood[i], 2, 0);
+    wait_performed(first, 200, what);
+    accept = ref_last_intake[slot_of(first)];
+    while (edges < accept + 40)
+      wait_cycles(1);
+    press_bank = -1;
+    settle(10, 400, what);
+    left_at = ref_last_intake[slot_of(flood[flood.size() - 5])] - 1;
+    say($sformatf("%s: element taken at cycle %0d left lane 2 at cycle %0d", what, accept, left_at));
+  endtask
+
+  // Count the replay lanes of a slot taken from an edge on
+  function automatic int replays_of(int slot, longint from_edge);
+    int count = 0;
+    foreach (replay_log[i])
+      if (replay_log[i].slot == slot && replay_log[i].taken_at >= from_edge)
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [51:0] replay_addr_of(int slot, longint from_edge);
+    foreach (replay_log[i])
+      if (replay_log[i].slot == slot && replay_log[i].taken_at >= from_edge)
+        return replay_log[i].addr;
+    return '0;
+  endfunction
+
+  // A squash at or before pos that took effect in the given range of edges
+  function automatic bit squash_between(longint from_edge, longint to_edge, longint pos);
+    foreach (squash_log[i])
+      if (squash_log[i].edge_q >= from_edge && squash_log[i].edge_q <= to_edge && squash_log[i].pos <= pos)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic longint squash_edge_of(longint pos, longint from_edge);
+    foreach (squash_log[i])
+      if (squash_log[i].pos == pos && squash_log[i].edge_q >= from_edge)
+        return squash_log[i].edge_q;
+    return NEVER;
+  endfunction
+
+  // The oldest slot's element waits in lane 2 behind a busy bank while the slot retires and the
+  // slot's next element is taken on the idle lane 3. The late element must not write the replay
+  // word of the next one.
+  task automatic case_replay_after_retire();
+    longint first;
+    longint next;
+    longint flood [$];
+    longint accept;
+    longint left_at;
+    longint start_edge;
+    int old_set = rnd(56);
+    int old_line = fresh_line(0, old_set);
+    int new_line = case_line(1);
+    logic [51:0] old_addr;
+    logic [51:0] new_addr;
+    logic [51:0] seen;
+    int guard = 0;
+
+    begin_case("replayed address is the last intake's while the retired element waits in its lane");
+    settle(8, 200, "replay address");
+    first = add_elem(old_line, 5);
+    old_addr = elem_addr(slot_of(first));
+    rob_hold_at = first + 1;
+    add_flood(0, old_set, 40, flood);
+    fill_to(first + depth);
+
+    // hand the slot's next element over on lane 3 two edges after the retire takes effect
+    // This runs beside queue_in_lane, which keeps bank 0 busy meanwhile.
+    fork
+      queue_in_lane(first, flood, accept, left_at, "replay address");
+      begin
+        wait (ref_has_intake[slot_of(first)]);
+        accept = ref_last_intake[slot_of(first)];
+        while (edges < accept + 14)
+          wait_cycles(1);
+        if (retired_seq != first + 1)
+          fail("bench: replay address: the oldest slot did not retire 13 edges after its intake");
+        next = add_elem(new_line, 9);
+        new_addr = elem_addr(slot_of(next));
+        issue(next, 3, 0);
+        wait_performed(next, 10, "replay address");
+        if (ref_last_intake[slot_of(next)] != accept + 15)
+          fail($sformatf("bench: replay address: the next element was taken %0d edges after the first",
+                         ref_last_intake[slot_of(next)] - accept));
+      end
+    join
+    if (left_at <= accept + 17)
+      fail("bench: replay address: the retired element left lane 2 before the next element could write its replay word");
+
+    // snoop the next element, which is early, and read its replay address
+    start_edge = edges + 1;
+    snoop_push(0, new_line, edges + 1, 0);
+    wait_squash(start_edge, SQUASH_BOUND + 8);
+    if (first_squash_pos(start_edge) != next)
+      fail($sformatf("bench: replay address: the snoop of slot %0d did not squash it", slot_of(next)));
+    while (replays_of(slot_of(next), start_edge) == 0 && guard < 40) begin
+      wait_cycles(1);
+      guard++;
+    end
+    seen = replay_addr_of(slot_of(next), start_edge);
+    if (replays_of(slot_of(next), start_edge) == 0)
+      fail($sformatf("replay address: slot %0d was squashed and not replayed", slot_of(next)));
+    else if (seen == old_addr && old_addr != new_addr)
+      fail($sformatf("replay address: slot %0d replayed with %h, the address of its retired element that left lane 2 late, not %h of its last intake at cycle %0d",
+                     slot_of(next), seen, new_addr, accept + 15));
+    else if (seen != new_addr)
+      fail($sformatf("replay address: slot %0d replayed with %h, its last intake had %h", slot_of(next), seen, new_addr));
+    rob_hold_at = NEVER;
+    drain("replay address", 1500);
+  endtask
+
+  // A snoop owes a squash to an early element. While the squash is on its way the oldest slot
+  // retires and the ROB flushes it again as the youngest slot, which discards that slot alone.
+  task automatic case_flush_youngest_snoop(input int retire_at, input int flush_at);
+    longint first;
+    longint x;
+    longint youngest;
+    longint t0;
+    int line = case_line(0);
+
+    begin_case($sformatf("owed squash with a retire at T0+%0d and a flush of the youngest slot at T0+%0d", retire_at, flush_at));
+    settle(8, 200, "flush of the youngest slot");
+    first = add_elem(case_line(1), 0);
+    rob_hold_at = first;
+    issue(first, -1, 0);
+    for (int i = 1; i < 6; i++)
+      void'(add_elem(case_line(1), 0));
+    x = add_elem(line, 3);
+    issue(x, -1, 0);
+    fill_to(first + depth);
+    wait_performed(first, 40, "flush of the youngest slot");
+    wait_performed(x, 40, "flush of the youngest slot");
+    wait_cycles(12);
+
+    t0 = edges + 2;
+    snoop_push(0, line, t0, 0);
+    while (edges < t0 + retire_at - 1)
+      wait_cycles(1);
+    force_retire = 1;
+    wait_cycles(2);
+
+    // give the retired slot a new instruction and flush it
+    youngest = add_elem(case_line(1), 0);
+    while (edges < t0 + flush_at - 1)
+      wait_cycles(1);
+    force_flush_slot = slot_of(youngest);
+    force_flush = 1;
+    wait_cycles(SQUASH_BOUND + 2);
+
+    if (snoop_last_accept[0] != t0)
+      fail("bench: flush of the youngest slot: the snoop was not accepted at its planned edge");
+    if (!squash_between(t0 + 1, t0 + SQUASH_BOUND + 1, x))
+      fail($sformatf("snoop squash: the snoop at cycle %0d owed a squash at or before early slot %0d and none came, with slot %0d retired at T0+%0d and flushed as the youngest slot at T0+%0d",
+                     t0, slot_of(x), slot_of(first), retire_at, flush_at));
+    rob_hold_at = NEVER;
+    drain("flush of the youngest slot", 1500);
+  endtask
+
+  // An early element finds its set full. The oldest slot retires 4 or 5 edges after the intake and
+  // is flushed as the youngest slot 2 or 3 edges later, which must not cost the full-set squash.
+  task automatic case_flush_youngest_full_set(input int retire_at, input int flush_at);
+    longint first;
+    longint x;
+    longint youngest;
+    longint intake;
+    longint fill [$];
+    int set = rnd(56);
+
+    begin_case($sformatf("full-set squash with a retire at intake+%0d and a flush of the youngest slot at intake+%0d", retire_at, flush_at));
+    settle(8, 200, "full set and flush");
+    first = add_elem(case_line(0), 0);
+    rob_hold_at = first;
+    issue(first, -1, 0);
+    void'(add_elem(case_line(0), 0));
+    for (int i = 0; i < 4; i++)
+      fill.push_back(add_elem(fresh_line(1, set), i));
+    x = add_elem(fresh_line(1, set), 4);
+    fill_to(first + depth);
+    foreach (fill[i])
+      issue(fill[i], -1, 0);
+    foreach (fill[i])
+      wait_performed(fill[i], 40, "full set and flush");
+    wait_performed(first, 40, "full set and flush");
+    wait_cycles(12);
+
+    hold_on_slot = slot_of(x);
+    issue(x, -1, 0);
+    intake = edges + 1;
+    while (edges < intake + retire_at - 1)
+      wait_cycles(1);
+    force_retire = 1;
+    wait_cycles(2);
+    youngest = add_elem(case_line(0), 0);
+    while (edges < intake + flush_at - 1)
+      wait_cycles(1);
+    force_flush_slot = slot_of(youngest);
+    force_flush = 1;
+    wait_cycles(16);
+
+    if (ref_last_intake[slot_of(x)] != intake)
+      fail("bench: full set and flush: the early element was not taken at its planned edge");
+    if (!squash_between(intake + 1, intake + 16, x))
+      fail($sformatf("full set: early slot %0d found its set full and was not squashed within 16 cycles of its intake; slot %0d retired at intake+%0d and was flushed as the youngest slot at intake+%0d",
+                     slot_of(x), slot_of(first), retire_at, flush_at));
+    hold_on_slot = -1;
+    rob_hold_at = NEVER;
+    drain("full set and flush", 1500);
+  endtask
+
+  // Slot y is squashed at edge Q, where a flush of slot y+4 and every younger slot also takes
+  // effect. The new path's first element is taken at the flush slot at Q together with a snoop of
+  // its line. Slots y to y+3 are squashed at Q, so the new element is early and owed a squash.
+  task automatic case_snoop_at_squash_and_flush();
+    longint first;
+    longint hole;
+    longint y;
+    longint x;
+    longint t0;
+    longint q;
+    int line_m = case_line(0);
+    int line_x = case_line(1);
+
+    begin_case("snoop at the edge at which a squash and a flush take effect, of the element taken there at the flush slot");
+    settle(8, 200, "squash and flush edge");
+    first = add_elem(case_line(2), 0);
+    rob_hold_at = first;
+    issue(first, -1, 0);
+    hole = add_elem(case_line(2), 0);
+    y = add_elem(line_m, 1);
+    issue(y, -1, 0);
+    for (int i = 0; i < 3; i++)
+      issue(add_elem(case_line(3), 2), -1, 0);
+    for (int i = 0; i < 4; i++)
+      void'(add_elem(case_line(3), 3));
+    wait_performed(first + 5, 40, "squash and flush edge");
+    wait_performed(y, 40, "squash and flush edge");
+    wait_cycles(12);
+
+    // fill the hole right after the snoop of y's line
+    t0 = edges + 2;
+    q = t0 + DESIGN_LATENCY + 1;
+    snoop_push(0, line_m, t0, 0);
+    while (edges < t0)
+      wait_cycles(1);
+    issue(hole, -1, 0);
+
+    // sample the flush at q - 1, then take the new element and snoop its line at q
+    while (edges < q - 2)
+      wait_cycles(1);
+    force_flush_slot = slot_of(first + 6);
+    force_flush = 1;
+    wait_cycles(1);
+    x = add_elem(line_x, 2);
+    issue(x, 3, 0);
+    snoop_push(1, line_x, q, 0);
+    wait_cycles(1);
+
+    if (x != first + 6 || ref_last_intake[slot_of(x)] != q || ref_last_intake[slot_of(hole)] != t0 + 1 || snoop_last_accept[1] != q)
+      fail("bench: squash and flush edge: the element, the older intake or the snoop missed its planned edge");
+    if (squash_edge_of(y, t0) != q)
+      fail($sformatf("bench: squash and flush edge: the squash of slot %0d took effect at cycle %0d, planned %0d", slot_of(y), squash_edge_of(y, t0), q));
+    wait_cycles(SQUASH_BOUND + 2);
+    if (!squash_between(q + 1, q + SQUASH_BOUND + 1, x))
+      fail($sformatf("snoop squash: the snoop at cycle %0d of slot %0d, taken at the flush slot at the edge at which slot %0d's squash took effect, owed a squash at or before it; none came within %0d cycles",
+                     q, slot_of(x), slot_of(y), SQUASH_BOUND));
+    rob_hold_at = NEVER;
+    drain("squash and flush edge", 800);
+  endtask
+
+  // The retire pointer r sits in lane 3 of a word. A squash of the youngest slots, which share r's
+  // word, is read in the cycle in which a squash of slot r+3 takes effect, so the replay position
+  // moves on to r+1 and reads r+3 and r+4 in the next cycle. A retire of r and r+1 sampled at the
+  // squash's edge ends inside that word in the cycle of the read.
+  task automatic case_replay_retire_in_read();
+    longint r;
+    longint late;
+    longint c;
+    longint young;
+    longint t0;
+    longint q;
+    int line_young = case_line(0);
+    int line_c = case_line(1);
+    int target = slot_of(retired_seq);
+
+    begin_case("replay beat taken once when a retire ends inside the word being read");
+    settle(8, 200, "replay and retire");
+    while (target % 4 != 3)
+      target = (target + 1) % depth;
+    if (target != slot_of(retired_seq))
+      move_window_to(target, "replay and retire");
+    r = retired_seq;
+    rob_hold_at = r;
+    issue(add_elem(case_line(2), 0), -1, 0);
+    issue(add_elem(case_line(3), 0), -1, 0);
+    late = add_elem(case_line(2), 0);
+    c = add_elem(line_c, 1);
+    issue(c, -1, 0);
+    issue(add_elem(case_line(3), 2), -1, 0);
+    fill_to(r + depth - 2);
+    young = add_elem(line_young, 3);
+    issue(young, -1, 0);
+    issue(add_elem(case_line(2), 4), -1, 0);
+    wait_performed(young + 1, 40, "replay and retire");
+    wait_performed(c + 1, 40, "replay and retire");
+    wait_cycles(12);
+
+    // squash the youngest slots at q - 1 and slot c at q
+    // The slot before c is handed over after c's snoop, which leaves c early.
+    t0 = edges + 2;
+    q = t0 + DESIGN_LATENCY + 2;
+    snoop_push(0, line_young, t0, 0);
+    snoop_push(1, line_c, t0 + 1, 0);
+    while (edges < t0 + 1)
+      wait_cycles(1);
+    issue(late, -1, 0);
+    while (edges < q - 1)
+      wait_cycles(1);
+    force_retire = 2;
+    wait_cycles(24);
+
+    if (squash_edge_of(young, t0) != q - 1 || squash_edge_of(c, t0) != q || ref_last_intake[slot_of(late)] != t0 + 2)
+      fail("bench: replay and retire: a squash or the late intake missed its planned edge");
+    for (longint k = c; k <= c + 1; k++)
+      if (replays_of(slot_of(k), q) != 1)
+        fail($sformatf("replay: slot %0d taken %0d times for one squash; the retire of slots %0d and %0d ended inside its word in the cycle of its read",
+                       slot_of(k), replays_of(slot_of(k), q), slot_of(r), slot_of(r + 1)));
+    rob_hold_at = NEVER;
+    drain("replay and retire", 1500);
+  endtask
+
+  // A second element for performed slot x is handed over one edge before, at, or one edge after
+  // the edge at which a squash that covers x takes effect. Each is an intake error.
+  task automatic case_intake_performed_at_squash(input int offset);
+    longint hole;
+    longint y;
+    longint x;
+    longint t0;
+    longint q;
+    int line_y = case_line(0);
+    logic [51:0] other = {line_adr[case_line(2)], 6'd7};
+    logic [51:0] seen;
+    logic [31:0] flags;
+    string when = (offset == 0) ? "at the edge" : (offset < 0) ? "one edge before the edge" : "one edge after the edge";
+
+    begin_case($sformatf("second element for a performed slot %s at which a squash covering it takes effect", when));
+    settle(8, 200, "intake at a squash");
+    hole = add_elem(case_line(1), 0);
+    void'(add_elem(case_line(1), 0));
+    y = add_elem(line_y, 1);
+    issue(y, -1, 0);
+    void'(add_elem(case_line(1), 0));
+    x = add_elem(case_line(1), 2);
+    issue(x, -1, 0);
+    wait_performed(y, 40, "intake at a squash");
+    wait_performed(x, 40, "intake at a squash");
+    wait_cycles(12);
+
+    t0 = edges + 2;
+    q = t0 + DESIGN_LATENCY + 1;
+    snoop_push(0, line_y, t0, 0);
+    while (edges < q + offset - 1)
+      wait_cycles(1);
+    offer_bogus(3, slot_of(x), other);
+    wait_bogus_taken(3, "intake at a squash");
+    if (edges != q + offset)
+      fail("bench: intake at a squash: the second element missed its planned edge");
+    wait_cycles(24);
+    if (squash_edge_of(y, t0) != q)
+      fail($sformatf("bench: intake at a squash: the squash of slot %0d took effect at cycle %0d, planned %0d", slot_of(y), squash_edge_of(y, t0), q));
+
+    reg_read(A_ERROR, flags);
+    if (!flags[0])
+      fail($sformatf("intake: a second element for performed slot %0d, handed over %s at which a squash covering it took effect, left ERROR.INTAKE clear",
+                     slot_of(x), when));
+    seen = replay_addr_of(slot_of(x), q);
+    if (replays_of(slot_of(x), q) == 0)
+      fail($sformatf("intake at a squash: slot %0d was not replayed", slot_of(x)));
+    else if (seen != elem_addr(slot_of(x)))
+      fail($sformatf("intake: slot %0d replayed with %h, the address of the second element handed over %s of the squash; its own is %h",
+                     slot_of(x), seen, when, elem_addr(slot_of(x))));
+    clear_error(32'h1, "intake at a squash");
+    issue(hole, -1, 0);
+    drain("intake at a squash", 600);
+  endtask
+
+  // Slot x, four words after the first squashed one, stays squashed while the LSU holds replay
+  // ready low. An element for it handed over at the edge of a second, older squash is an error.
+  task automatic case_intake_squashed_at_squash();
+    longint hold;
+    longint z;
+    longint first;
+    longint x;
+    longint words [$];
+    longint t2;
+    longint q2;
+    int line_z = case_line(1);
+    int line_first = case_line(3);
+    int guard = 0;
+    logic [51:0] other = {line_adr[case_line(2)], 6'd9};
+    logic [51:0] seen;
+    logic [31:0] flags;
+
+    begin_case("element for a squashed slot handed over at the edge of a second squash that covers it");
+    settle(8, 200, "intake of a squashed slot");
+    hold = add_elem(case_line(1), 0);
+    z = add_elem(line_z, 1);
+    issue(z, -1, 0);
+    while (slot_of(prog_end) % 4 != 0)
+      issue(add_elem(case_line(2), 0), -1, 0);
+    first = add_elem(line_first, 2);
+    issue(first, -1, 0);
+    for (int i = 1; i < 20; i++) begin
+      words.push_back(add_elem(case_line(i % 2), i));
+      issue(words[i - 1], -1, 0);
+    end
+    x = first + 18;
+    wait_performed(words[18], 60, "intake of a squashed slot");
+    wait_performed(z, 60, "intake of a squashed slot");
+    wait_cycles(12);
+
+    // squash from the first element and hold its beat on the port
+    rr_force = 0;
+    snoop_push(0, line_first, edges + 2, 0);
+    while (ref_st[slot_of(x)] != R_SQ && guard < 30) begin
+      wait_cycles(1);
+      guard++;
+    end
+    if (ref_st[slot_of(x)] != R_SQ)
+      fail("bench: intake of a squashed slot: the first snoop did not squash the slot");
+    wait_cycles(4);
+
+    // squash again at the older slot z and hand x over at that edge
+    t2 = edges + 2;
+    q2 = t2 + DESIGN_LATENCY + 1;
+    snoop_push(1, line_z, t2, 0);
+    while (edges < q2 - 1)
+      wait_cycles(1);
+    offer_bogus(3, slot_of(x), other);
+    wait_bogus_taken(3, "intake of a squashed slot");
+    if (edges != q2 || squash_edge_of(z, t2) != q2)
+      fail("bench: intake of a squashed slot: the element or the second squash missed its planned edge");
+    wait_cycles(20);
+    reg_read(A_ERROR, flags);
+    if (!flags[0])
+      fail($sformatf("intake: an element for slot %0d, squashed since an earlier squash, handed over at the edge of a second squash that covers it, left ERROR.INTAKE clear",
+                     slot_of(x)));
+
+    // release the replays and read x's
+    rr_force = -1;
+    guard = 0;
+    while (replays_of(slot_of(x), q2) == 0 && guard < 60) begin
+      wait_cycles(1);
+      guard++;
+    end
+    seen = replay_addr_of(slot_of(x), q2);
+    if (replays_of(slot_of(x), q2) == 0)
+      fail($sformatf("intake of a squashed slot: slot %0d was not replayed", slot_of(x)));
+    else if (seen != elem_addr(slot_of(x)))
+      fail($sformatf("intake: slot %0d replayed with %h, the address of the element handed over at the second squash's edge; its own is %h",
+                     slot_of(x), seen, elem_addr(slot_of(x))));
+    clear_error(32'h1, "intake of a squashed slot");
+    issue(hold, -1, 0);
+    drain("intake of a squashed slot", 800);
+  endtask
+
+  // The oldest slot's element is a fifth line of a set that four younger lines hold. It waits in
+  // lane 2 behind a busy bank while its slot retires, and allocates only after that.
+  task automatic case_full_set_after_retire();
+    longint first;
+    longint busy [$];
+    longint flood [$];
+    longint accept;
+    longint left_at;
+    int set = rnd(56);
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+
+    begin_case("FULL_SET_COUNT for an element whose slot retired before its allocation found the set full");
+    settle(8, 200, "full set after a retire");
+    reg_read(A_COUNTER + 8'(EV_FULL), full_before);
+    first = add_elem(fresh_line(0, set), 5);
+    rob_hold_at = first + 1;
+    for (int i = 0; i < 4; i++)
+      busy.push_back(add_elem(fresh_line(0, set), i));
+    add_flood(0, set, 40, flood);
+    foreach (busy[i])
+      issue(busy[i], -1, 0);
+    foreach (busy[i])
+      wait_performed(busy[i], 40, "full set after a retire");
+    wait_cycles(8);
+
+    queue_in_lane(first, flood, accept, left_at, "full set after a retire");
+    if (retired_seq <= first)
+      fail("bench: full set after a retire: the oldest slot did not retire");
+    if (left_at < accept + 13)
+      fail("bench: full set after a retire: the element left lane 2 before its slot retired");
+    if (squashes_since(accept) != 0)
+      fail($sformatf("full set: a squash at slot %0d followed the intake of slot %0d, which retired before its allocation",
+                     slot_of(first_squash_pos(accept)), slot_of(first)));
+    reg_read(A_COUNTER + 8'(EV_FULL), full_after);
+    if (full_after != full_before)
+      fail($sformatf("FULL_SET_COUNT rose by %0d for slot %0d, which retired 13 edges after its intake and before its allocation found the set full; the element was never early and was not squashed",
+                     full_after - full_before, slot_of(first)));
+    rob_hold_at = NEVER;
+    drain("full set after a retire", 800);
+  endtask
+
+  // Time from the last rising edge of clk_core to the next rising edge of clk_reg, at a falling edge of clk_reg
+  // The period is measured, because the half period is rounded to the time precision.
+  realtime core_rise_at;
+  realtime core_period_seen;
+
+  always @(posedge clk_core) begin
+    core_period_seen = $realtime - core_rise_at;
+    core_rise_at = $realtime;
+  end
+
+  function automatic real reg_core_phase();
+    real span = $realtime + reg_period_ns / 2.0 - core_rise_at;
+    return span - core_period_seen * $floor(span / core_period_seen);
+  endfunction
+
+  task automatic raise_write(input logic [7:0] addr, input logic [31:0] data, output longint raised_at, output real phase);
+    @(negedge clk_reg);
+    reg_addr = addr;
+    reg_write = 1'b1;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    raised_at = reg_edges;
+    phase = reg_core_phase();
+    reg_ops++;
+  endtask
+
+  // Close a handshake and return the clk_reg edge that raised reg_ack, or -1
+  task automatic finish_write(output longint ack_at);
+    int waited = 0;
+    while (!reg_ack && waited < REG_HANG) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    ack_at = reg_ack ? reg_edges : -1;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < REG_HANG) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack)
+      fail("register port: reg_ack stuck high after reg_req fell");
+  endtask
+
+  task automatic core_release_now();
+    rst_core_n = 1'b1;
+    core_reset_on = 0;
+    core_release_edge = edges + 1;
+    ready_wait = 1;
+    trace($sformatf("%0d CORE_RESET 0", edges + 1));
+  endtask
+
+  // A counter write whose acknowledge is due at clk_reg edge R meets a core reset asserted after
+  // the falling edge of clk_reg before R and released before R. The acknowledge rises at R and
+  // the write is undone by the reset. The acknowledge latency depends on the phase of the clocks,
+  // so it is taken from a reference write at the same phase.
+  task automatic case_register_reset_after_fall();
+    logic [31:0] value = 32'h5a00_0000 + 32'(rrnd(1 << 16));
+    logic [31:0] q;
+    longint raised;
+    longint acked;
+    longint target;
+    longint rises;
+    real phase_ref;
+    real phase_now;
+    realtime edge_at;
+    int latency;
+    int waited;
+    bit fell;
+
+    begin_case("register write with rst_core_n asserted after the falling edge of clk_reg before its acknowledge");
+    settle(8, 200, "register port");
+
+    // Start where no clk_core edge comes near a clk_reg edge for the next accesses. The phase
+    // drifts by a few ps a clk_reg cycle, so the reference and the access with the reset start
+    // about 60 ps apart, and the margin keeps an edge from passing between them.
+    @(negedge clk_reg);
+    phase_now = reg_core_phase();
+    waited = 0;
+    while ((phase_now < 0.15 || phase_now > core_period_seen - 0.15) && waited < 400) begin
+      repeat (10) @(negedge clk_reg);
+      waited += 10;
+      phase_now = reg_core_phase();
+    end
+    if (waited > 0)
+      say($sformatf("register port: waited %0d clk_reg cycles for the clock edges to move apart", waited));
+
+    // measure a reference write at this phase
+    raise_write(A_COUNTER + 8'(EV_FLUSH), value, raised, phase_ref);
+    finish_write(acked);
+    latency = int'(acked - raised);
+    cnt_base[EV_FLUSH] = value;
+    cnt_from_lo[EV_FLUSH] = ev[EV_FLUSH];
+    cnt_from_hi[EV_FLUSH] = ev[EV_FLUSH];
+    say($sformatf("register port: a write at phase %.3f ns is acknowledged %0d clk_reg edges after its request", phase_ref, latency));
+
+    // repeat it with the core reset after the falling edge before the acknowledge
+    rises = ack_rises;
+    raise_write(A_COUNTER + 8'(EV_FLUSH), value + 1, raised, phase_now);
+    if (phase_now - phase_ref > 0.1 || phase_ref - phase_now > 0.1)
+      fail($sformatf("bench: register port: phase %.3f ns, the reference had %.3f ns", phase_now, phase_ref));
+    target = raised + latency;
+    while (reg_edges < target - 1)
+      @(negedge clk_reg);
+    if (reg_ack)
+      fail("bench: register port: reg_ack rose before its expected edge");
+    edge_at = $realtime + reg_period_ns / 2.0;
+    #0.05;
+    core_reset_assert_here("rst_core_n after the falling edge of clk_reg");
+    repeat (4) @(posedge clk_core);
+    #0.01;
+    core_release_now();
+    if ($realtime >= edge_at)
+      fail("bench: register port: the core reset was not released before the acknowledge's edge");
+    finish_write(acked);
+    if (acked != target)
+      fail($sformatf("register port: rst_core_n asserted after the falling edge of clk_reg in the cycle of the acknowledge and released before its edge: reg_ack %s, expected at clk_reg edge %0d as in the reference write",
+                     (acked < 0) ? "never rose" : $sformatf("rose at edge %0d", acked), target));
+    wait_ready("register port");
+    repeat (2 * REG_ACK_BOUND) @(negedge clk_reg);
+    if (ack_rises != rises + 1)
+      fail($sformatf("register port: %0d acknowledges for one write across a core reset", ack_rises - rises));
+    reg_read(A_COUNTER + 8'(EV_FLUSH), q);
+    if (q != 32'd0)
+      fail($sformatf("register port: FLUSH_COUNT reads %h after the core reset, expected 0, because a write acknowledged after the reset was asserted is undone by it and not performed again", q));
+
+    // assert the core reset while reg_ack is high
+    rises = ack_rises;
+    raise_write(A_COUNTER + 8'(EV_FLUSH), value + 2, raised, phase_now);
+    waited = 0;
+    while (!reg_ack && waited < REG_HANG) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (!reg_ack)
+      fail("register port: no acknowledge for a write before the core reset");
+    #0.05;
+    core_reset_assert_here("rst_core_n with reg_ack high");
+    if (!reg_ack)
+      fail("register port: reg_ack fell when rst_core_n was asserted, before reg_req fell");
+    reg_req = 1'b0;
+    fell = 0;
+    fork
+      begin
+        repeat (4) @(posedge clk_core);
+        #0.01;
+        core_release_now();
+      end
+      begin
+        waited = 0;
+        while (reg_ack && waited < REG_ACK_BOUND) begin
+          @(negedge clk_reg);
+          waited++;
+        end
+        fell = !reg_ack;
+      end
+    join
+    if (!fell)
+      fail("register port: an acknowledge high when rst_core_n was asserted did not fall after reg_req fell");
+    wait_ready("register port");
+    repeat (2 * REG_ACK_BOUND) @(negedge clk_reg);
+    if (ack_rises != rises + 1)
+      fail($sformatf("register port: %0d acknowledges for one write acknowledged before a core reset", ack_rises - rises));
+    reg_read(A_COUNTER + 8'(EV_FLUSH), q);
+    if (q != 32'd0)
+      fail($sformatf("register port: FLUSH_COUNT reads %h after a core reset asserted with reg_ack high, expected 0", q));
+  endtask
+
+  function automatic bit race_on(int number);
+    if (race_case != 0 && race_case != number)
+      return 0;
+    say($sformatf("races: case %0d", number));
+    return 1;
+  endfunction
+
+  task automatic run_races();
+    int flush_plan [3][2] = '{'{2, 4}, '{2, 5}, '{3, 5}};
+    int full_plan [3][2] = '{'{4, 6}, '{4, 7}, '{5, 7}};
+    knobs_default();
+
+    // run one case alone with +case=N while working on it
+    if (!$value$plusargs("case=%d", race_case))
+      race_case = 0;
+    say("races: events of different interfaces that meet at one edge, each case from a drained window");
+    if (race_on(1))
+      case_replay_after_retire();
+    if (race_on(2))
+      foreach (flush_plan[i])
+        case_flush_youngest_snoop(flush_plan[i][0], flush_plan[i][1]);
+    if (race_on(3))
+      foreach (full_plan[i])
+        case_flush_youngest_full_set(full_plan[i][0], full_plan[i][1]);
+    if (race_on(4))
+      case_snoop_at_squash_and_flush();
+    if (race_on(5))
+      case_replay_retire_in_read();
+    if (race_on(6))
+      for (int offset = -1; offset <= 1; offset++)
+        case_intake_performed_at_squash(offset);
+    if (race_on(7))
+      case_intake_squashed_at_squash();
+    if (race_on(8))
+      case_full_set_after_retire();
+    if (race_on(9))
+      case_register_reset_after_fall();
+    check_all_registers("races");
+    check_error(32'd0, "races");
+  endtask
+
+  // ---------------------------------------------------------------
   // Main
 
   longint watchdog_ns;
@@ -4382,6 +5175,7 @@ module load_order_checker_tb;
       "fullset":  watchdog_ns = 30000;
       "window":   watchdog_ns = 40000;
       "corners":  watchdog_ns = 30000;
+      "races":    watchdog_ns = 20000;
       default:    watchdog_ns = 10000;
     endcase
 
@@ -4414,6 +5208,7 @@ module load_order_checker_tb;
       "fullset":  run_fullset();
       "window":   run_window();
       "corners":  run_corners();
+      "races":    run_races();
       default:    fail($sformatf("unknown run +test=%s", test_name));
     endcase
     finish_run();
