@@ -105,7 +105,7 @@ place-report: place
 	@cat $(FLOW_OUT)/7_place.rpt
 
 # Stages after placement
-.PHONY: stitch cts groute droute eco final gds
+.PHONY: stitch cts groute droute eco resize final gds
 
 stitch: place
 	@$(STAMP) $(FLOW_OUT)/8_stitch.stamp --log $(LOG)/8_stitch.log \
@@ -146,10 +146,24 @@ eco: droute
 	  -- sh -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 	@cat $(FLOW_OUT)/12_eco.rpt
 
-final: eco
+resize: eco
+	@$(STAMP) $(FLOW_OUT)/12_resize.stamp --log $(LOG)/12_resize.log \
+	  --inputs flow/resize.tcl flow/resize_apply.tcl flow/clock_report.tcl eco/revb_guides.tcl eco/revb_route.tcl $(ROUTE_INPUTS) \
+	    $(FINAL_RCX_RULES) $(FLOW_OUT)/12_eco.odb \
+	  --prefixes RESIZE_ ECO_DONT PLACE_ CTS_MAX FINAL_RCX GROUTE_SIGNAL GROUTE_CLOCK GROUTE_LAYER DROUTE_ $(OPENROAD_VARS) \
+	  --outputs $(FLOW_OUT)/12_resize.odb $(FLOW_OUT)/12_resize.rpt \
+	  -- env REROUTE_START=$(FLOW_OUT)/12_resize_cut.odb REROUTE_NETS=$(FLOW_OUT)/12_resize_nets.txt \
+	    REROUTE_GUIDES=$(FLOW_OUT)/12_resize_guides.txt REROUTE_RESULT=$(FLOW_OUT)/12_resize.odb \
+	    REROUTE_DRC=$(FLOW_OUT)/12_resize_drc.rpt \
+	    sh -c '$(OPENROAD) flow/resize.tcl && $(OPENROAD) flow/resize_apply.tcl && if [ -s $(FLOW_OUT)/12_resize_nets.txt ]; then \
+	      $(OPENROAD) eco/revb_guides.tcl && $(OPENROAD) eco/revb_route.tcl; \
+	      else cp $(FLOW_OUT)/12_resize_cut.odb $(FLOW_OUT)/12_resize.odb; fi'
+	@cat $(FLOW_OUT)/12_resize.rpt
+
+final: resize
 	@$(STAMP) $(FLOW_OUT)/13_final.stamp --log $(LOG)/13_final.log \
 	  --inputs flow/final.tcl flow/clock_report.tcl flow/layout_image.py $(ROUTE_INPUTS) \
-	    $(FINAL_RCX_RULES) $(FLOW_OUT)/12_eco.odb \
+	    $(FINAL_RCX_RULES) $(FLOW_OUT)/12_resize.odb \
 	  --prefixes FINAL_ PLACE_ FLOORPLAN_TAP CTS_MAX $(OPENROAD_VARS) --tools "klayout -v" \
 	  --outputs $(FLOW_OUT)/13_final.odb $(FLOW_OUT)/13_final.def $(FLOW_OUT)/13_final.v $(FLOW_OUT)/13_final.rpt \
 	    $(FLOW_OUT)/13_final.png \

@@ -1,11 +1,10 @@
 # Rev B guides of the moved snoop nets
 
 set_thread_count $::env(FLOW_THREADS)
-set out $::env(REVB_OUT)
-read_db $out/10_pins.odb
+read_db $::env(REROUTE_START)
 
 # Read the nets that lost their wires
-set handle [open $out/10_pins_nets.txt]
+set handle [open $::env(REROUTE_NETS)]
 set moved [split [string trim [read $handle]] "\n"]
 close $handle
 puts "revb_guides: [llength $moved] nets to route"
@@ -25,7 +24,7 @@ global_route -verbose
 
 # Write the moved nets' guides
 set block [ord::get_db_block]
-set handle [open $out/10_guides.txt w]
+set handle [open $::env(REROUTE_GUIDES) w]
 foreach name $moved {
     set net [$block findNet $name]
     puts $handle $name

@@ -1,12 +1,11 @@
 # Rev B route of the moved snoop nets
 
 set_thread_count $::env(FLOW_THREADS)
-set out $::env(REVB_OUT)
-read_db $out/10_pins.odb
+read_db $::env(REROUTE_START)
 set block [ord::get_db_block]
 
 # Read the nets that lost their wires
-set handle [open $out/10_pins_nets.txt]
+set handle [open $::env(REROUTE_NETS)]
 set moved {}
 foreach name [split [string trim [read $handle]] "\n"] {
     set net [$block findNet $name]
@@ -21,7 +20,7 @@ puts "revb_route: [llength $moved] nets to route"
 # Give the moved nets their new guides
 # The guides come from a global route of these nets alone, and every other
 # net keeps the guides of the flow's detailed route.
-set handle [open $out/10_guides.txt]
+set handle [open $::env(REROUTE_GUIDES)]
 set guides [dict create]
 set name ""
 foreach line [split [read $handle] "\n"] {
@@ -354,12 +353,12 @@ foreach entry $unreachable {
 set_routing_layers -signal $::env(DROUTE_SIGNAL_LAYERS)
 detailed_route \
     -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -output_drc $out/11_reroute_drc.rpt \
+    -output_drc $::env(REROUTE_DRC) \
     -save_guide_updates \
     -verbose 1
 set violations [detailed_route_num_drvs]
 puts "revb_route: $violations violations"
-write_db $out/11_reroute.odb
+write_db $::env(REROUTE_RESULT)
 if {$violations > 0} {
-    error "revb_route: $violations violations are left, see $out/11_reroute_drc.rpt"
+    error "revb_route: $violations violations are left, see $::env(REROUTE_DRC)"
 }

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/clock_report.tcl
-read_db $out/12_eco.odb
+read_db $out/12_resize.odb
 read_corner_liberty
 set block [ord::get_db_block]
 set report_file [open $out/13_final.rpt w]

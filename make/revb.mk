@@ -27,7 +27,10 @@ revb-route: revb-pins
 	  --inputs eco/revb_guides.tcl eco/revb_route.tcl $(KIT_LEFS) $(REVB_OUT)/10_pins.odb $(REVB_OUT)/10_pins_nets.txt \
 	  --prefixes REVB_ GROUTE_SIGNAL GROUTE_CLOCK GROUTE_LAYER DROUTE_ $(OPENROAD_VARS) \
 	  --outputs $(REVB_OUT)/11_reroute.odb \
-	  -- sh -c '$(OPENROAD) eco/revb_guides.tcl && $(OPENROAD) eco/revb_route.tcl'
+	  -- env REROUTE_START=$(REVB_OUT)/10_pins.odb REROUTE_NETS=$(REVB_OUT)/10_pins_nets.txt \
+	    REROUTE_GUIDES=$(REVB_OUT)/10_guides.txt REROUTE_RESULT=$(REVB_OUT)/11_reroute.odb \
+	    REROUTE_DRC=$(REVB_OUT)/11_reroute_drc.rpt \
+	    sh -c '$(OPENROAD) eco/revb_guides.tcl && $(OPENROAD) eco/revb_route.tcl'
 
 # Widen the setup margin by hold cell flavor, keeping every wire
 revb-margin: revb-route
