@@ -53,6 +53,8 @@ revb-eco: revb-margin
 	@cat $(REVB_OUT)/12_eco.rpt
 
 # Fill, extract and report
+# Rev B has no resize stage, so its final stage reads the ECO's database
+# under the name that flow/final.tcl takes.
 revb-final: revb-eco
 	@$(STAMP) $(REVB_OUT)/13_final.stamp --log $(REVB_LOG)/13_final.log \
 	  --inputs flow/final.tcl flow/clock_report.tcl flow/layout_image.py $(ROUTE_INPUTS) \
@@ -60,7 +62,7 @@ revb-final: revb-eco
 	  --prefixes FINAL_ PLACE_ FLOORPLAN_TAP CTS_MAX $(OPENROAD_VARS) --tools "klayout -v" \
 	  --outputs $(REVB_OUT)/13_final.odb $(REVB_OUT)/13_final.def $(REVB_OUT)/13_final.v $(REVB_OUT)/13_final.rpt \
 	    $(REVB_OUT)/13_final.png \
-	  -- $(REVB_ENV) sh -c '$(OPENROAD) flow/final.tcl && \
+	  -- $(REVB_ENV) sh -c 'ln -sf 12_eco.odb $(REVB_OUT)/12_resize.odb && $(OPENROAD) flow/final.tcl && \
 	    LAYOUT_BOXES=$(REVB_OUT)/13_final_boxes.txt LAYOUT_PNG=$(REVB_OUT)/13_final.png klayout -b -r flow/layout_image.py'
 	@cat $(REVB_OUT)/13_final.rpt
 
