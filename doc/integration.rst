@@ -3,7 +3,7 @@ Load-order checker integration notes
 
 The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, in two revisions that share one outline. Rev A is closed to the current port budgets. Rev B is an ECO on rev A's routed database that moves the snoop pins from the north edge to the east edge and is closed to the revised LSU and snoop budgets. Everything else is common to both, so you can reserve one slot in the core's floorplan and choose the revision when the top floorplan is approved. Each revision is one layout signed off in two speed grades, 900 MHz and 950 MHz, and you choose the grade by the timing views and constraints that you time it with. These notes tell you how to place the block, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
 
-Unless a figure names another run, it comes from the closure run of the 950 MHz grade: F14 for rev A and B6 for rev B (Run records, 950 MHz grade).
+Unless a figure names another run, it comes from the sign-off of commit ``6f091a3``: run F15 for rev A and B7 for rev B (Run records, Repairs of events that meet at one edge). The pin positions are those of every run since the outline was fixed, because the pins and the outline did not change.
 
 Views
 -----
@@ -33,7 +33,7 @@ rev B        ``make revb-views``                 ``build/revb/views``   ``build/
 
 The routed databases are built by make and are not kept in the repository. The kit has one set of extraction rules, so the three SPEF files of a revision hold the same parasitics.
 
-Each timing view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output delays and hides hold misses at the top. The timing views are written from constraints without port drivers, because the view writer counts the clock port's driving cell into every arc. The SDC files keep the drivers (``BUFx4_ASAP7_75t_R`` on every input) and the 5 fF output load with which the block was signed off.
+Each timing view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output delays and hides hold misses at the top. The timing views are written from constraints without port drivers, because the view writer counts the clock port's driving cell into every arc. The SDC files keep the drivers (``BUFx4_ASAP7_75t_R`` on every input) and the 5 fF output load with which the block was signed off. They are written by the timer and do not carry ``sta_preset_clear_arcs_enabled``, which ``constraints/common.sdc`` sets so that the reset bounds reach the flops that the reset synchronizers clear. Set it before you read them if you time the block's netlist and SPEF at the top.
 
 Outline
 -------
@@ -152,14 +152,14 @@ fakeregfile_64x64    1.2 mW a bank   1.09 mW a bank   0.11 mW a bank
 ========================  ============================  ============================
 Figure                    900 MHz grade                 950 MHz grade
 ========================  ============================  ============================
-Power, workload at TT     28.45 mW, 14.81 mW of it in   29.79 mW, 15.34 mW of it in
+Power, workload at TT     28.68 mW, 14.81 mW of it in   30.04 mW, 15.33 mW of it in
                           the macros                    the macros
-Static drop, VDD          1.20% (8.39 mV)               1.25% (8.77 mV)
-Static drop, VSS          1.41% (9.85 mV), at the       1.46% (10.2 mV), at the
+Static drop, VDD          1.19% (8.35 mV)               1.25% (8.74 mV)
+Static drop, VSS          1.40% (9.82 mV), at the       1.46% (10.2 mV), at the
                           bottom filter SRAM            bottom filter SRAM
 ========================  ============================  ============================
 
-Each grade's power comes from the sustained workload run at that grade's clock. The figures are rev A's (F14), and rev B's are the same within 0.01 mW, since the two differ only in the snoop wires.
+Each grade's power comes from the sustained workload run at that grade's clock. The figures are rev A's (F15), and rev B's are the same within 0.01 mW, since the two differ only in the snoop wires.
 
 The specification's limit of 3% per rail holds for the block and the top together, because the two drops add. The top may therefore use about 1.7% on VDD and 1.5% on VSS at these feed points at the 950 MHz grade.
 
@@ -171,26 +171,26 @@ Clocks and resets
 ==========  ======  ==========  ====================  ============================
 Clock       Corner  Mean        Spread                Port registers from the mean
 ==========  ======  ==========  ====================  ============================
-clk_core    SS      313.8 ps    276.0 to 336.4 ps     37.8 ps at most
-clk_core    TT      235.2 ps                          27.0 ps
-clk_core    FF      191.2 ps    170.4 to 208.8 ps     20.9 ps
-clk_reg     SS      77.8 ps     72.6 to 81.9 ps       5.1 ps
-clk_reg     TT      58.4 ps                           5.4 ps
-clk_reg     FF      48.5 ps     42.4 to 52.5 ps       5.9 ps
+clk_core    SS      319.3 ps    277.1 to 342.6 ps     42.2 ps at most
+clk_core    TT      239.2 ps                          29.8 ps
+clk_core    FF      194.5 ps    171.2 to 213.5 ps     23.2 ps
+clk_reg     SS      70.5 ps     64.1 to 76.2 ps       6.4 ps
+clk_reg     TT      52.0 ps                           5.7 ps
+clk_reg     FF      42.2 ps     36.6 to 46.5 ps       5.6 ps
 ==========  ======  ==========  ====================  ============================
 
-The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` at 900 MHz and 52.6 ps at 950 MHz in the functional mode), and 822 port registers on ``clk_core`` and 76 on ``clk_reg`` were held to it. The clock arrivals do not depend on the grade. The clock tree is frozen in rev B, so these figures hold for both revisions.
+The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` at 900 MHz and 52.6 ps at 950 MHz in the functional mode), and 818 port registers on ``clk_core`` and 75 on ``clk_reg`` were held to it. The clock arrivals do not depend on the grade. The clock tree is frozen in rev B, so these figures hold for both revisions.
 
-Each SRAM clock pin hangs on the register tree through its own clock gate, and the tree is built so that the pin arrives near the register mean. The flow's final report of run F14 gives these arrivals at SS, against a register mean of 313.8 ps:
+Each SRAM clock pin hangs on the register tree through its own clock gate, and the tree is built so that the pin arrives near the register mean. The flow's final report of run F15 gives these arrivals at SS, against a register mean of 319.3 ps:
 
 =================================================  ==================  ================
 Macro clock pin                                    SS                  From the mean
 =================================================  ==================  ================
-filter bank 0 (``gen_bank[0]...u_macro/clk``)      296.1 ps            -17.7 ps
-filter bank 1                                      312.8 ps            -1.0 ps
-filter bank 2                                      329.9 ps            +16.1 ps
-filter bank 3                                      314.8 ps            +1.0 ps
-replay banks 0 to 3, read clock                    311.1 to 321.7 ps   -2.7 to +7.9 ps
+filter bank 0 (``gen_bank[0]...u_macro/clk``)      316.4 ps            -2.9 ps
+filter bank 1                                      317.8 ps            -1.5 ps
+filter bank 2                                      327.8 ps            +8.5 ps
+filter bank 3                                      314.8 ps            -4.5 ps
+replay banks 0 to 3, read clock                    300.6 to 333.0 ps   -18.7 to +13.7 ps
 =================================================  ==================  ================
 
 In release 1.0 filter bank 0's pin arrived at 417.8 ps against a mean of 311.9 ps, because its gate took a late leaf near it. The clock tree is frozen in rev B, so these figures hold for both revisions.
@@ -215,9 +215,11 @@ scan               4.0 ns        4.0 ns        4.0 ns        4.0 ns        ``sca
 
 Both grades of a revision are one layout, so you reserve one slot for the block and choose the grade by the views and constraints that you time it with.
 
-Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. That input drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block, and the top must deliver it early in the cycle. Its setup slack at SS is +24.4 ps at rev B's 900 MHz budget and +3.6 ps at rev B's 950 MHz budget, and +139.5 ps and +112.9 ps at rev A's two budgets (rev A's from timing sessions of their own on F14). The rev B snoop inputs reach their registers across the top filter SRAM and keep 112.7 ps of setup slack at SS and 15.3 ps of hold slack at FF at 900 MHz (run B6, each corner in a session of its own).
+Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. ``lsu_replay_ready`` drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block, and the top must deliver it early in the cycle. Its setup slack at SS is +16.7 ps at rev B's 900 MHz budget and -4.1 ps at rev B's 950 MHz budget, which rev B misses, and rev A's budgets leave it 111 ps (900 MHz) and 105.2 ps (950 MHz) more. The rev B snoop inputs reach their registers across the top filter SRAM.
 
-The block's worst setup slack at SS is +4.4 ps in rev A at 950 MHz, on the enable of a window clock gate, and +3.6 ps in rev B at 950 MHz, on the ``lsu_replay_ready`` path above. At 900 MHz they are +63.4 ps and +24.4 ps. The worst hold slack at FF is +2.3 ps in rev A and +2.1 ps in rev B at both grades, from ``lsu_ld_addr[137]`` into its pin register. The README lists both as weaknesses.
+The reset gates take ``rst_core_n`` and ``rst_reg_n`` directly, so those inputs reach the ready and valid outputs and ``reg_ack`` through combinational arcs, which the views' Liberty carries. Their bound of one period less each output's budget leaves the least room on ``lsu_ld_ready[1]``, 330.7 ps from the pin against 368.2 ps at rev B's 950 MHz budget, and on the rev B snoop ready outputs 437.6 ps against 526.0 ps (timing sessions at SS on F15 and B7).
+
+The block's worst setup slack at SS is +1.0 ps in rev A at 950 MHz, on replay bank 0's read enable, and -4.1 ps in rev B at 950 MHz, on the ``lsu_replay_ready`` path above. At 900 MHz they are +38.8 ps and +16.7 ps. The worst hold slack at FF is +2.4 ps in rev A and +2.9 ps in rev B at both grades. The README lists these as weaknesses, and rev B's miss at 950 MHz as open.
 
 The constraints hold these timing exceptions, all in ``constraints/common.sdc``, and no others.
 
@@ -260,23 +262,23 @@ Scan and modes
 
 The block has two modes. In the functional mode (``func``) ``scan_en`` is 0, every flop takes its functional input and each clock gate follows its enable. In scan shift (``shift``) ``scan_en`` is 1, both clocks run at 10 ns, every chain shifts and every clock gate is forced on. Capture is timed by the functional mode.
 
-There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The table gives run F14's chains. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
+There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The table gives run F15's chains. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
 
 =======  ============  ======  ============================================
 Chain    Clock         Flops   First flop
 =======  ============  ======  ============================================
-0        ``clk_core``  815     ``lsu_replay_addr[205]_reg``
-1        ``clk_core``  816     ``u_element_window.bankset[335]_reg``
-2        ``clk_core``  815     ``u_element_window.bankset[1304]_reg``
-3        ``clk_core``  815     ``u_register_port.read_data_q[16]_reg``
-4        ``clk_core``  816     ``access_wdata[13]_reg``
-5        ``clk_core``  816     ``u_register_file.counter[255]_reg``
-6        ``clk_core``  815     ``u_squash_select.match_q[34]_reg``
-7        ``clk_core``  816     ``parity_inject_done_reg``
-8        ``clk_reg``   118     ``u_register_port.wdata_pin_q[12]_reg``
+0        ``clk_core``  845     ``lsu_replay_addr[205]_reg``
+1        ``clk_core``  846     ``u_element_window.bankset[84]_reg``
+2        ``clk_core``  846     ``event_replay[0]_reg``
+3        ``clk_core``  845     ``u_register_port.read_data_q[13]_reg``
+4        ``clk_core``  846     ``access_wdata[18]_reg``
+5        ``clk_core``  846     ``u_snoop_port.accepted_q[1]_reg``
+6        ``clk_core``  846     ``u_element_window.bankset[788]_reg``
+7        ``clk_core``  846     ``gen_bank[3].u_filter_bank.tail_line_q[27]_reg``
+8        ``clk_reg``   118     ``u_register_port.addr_pin_q[6]_reg``
 =======  ============  ======  ============================================
 
-No chain crosses a clock. ``SDFHx1`` has only an inverted output, so each flop inverts the pattern, and a chain of odd length delivers it inverted. Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. The scan shift simulation shifted a pattern through all 9 chains (6,642 flops) of each revision's final netlist.
+No chain crosses a clock. ``SDFHx1`` has only an inverted output, so each flop inverts the pattern, and a chain of odd length delivers it inverted. Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. The scan shift simulation shifted a pattern through all 9 chains (6,884 flops) of each revision's final netlist.
 
 Estimates
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database. Runs F12 to F14 implement the 950 MHz grade against rev B's budgets at that grade (683.8 ps on the LSU ports and 526.0 ps on the snoop ports), in the working build folder at 8 threads. F12 and F13 give the slack of their last stage's report, and trial T1 that of global route.
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database. Runs F12 to F14 implement the 950 MHz grade against rev B's budgets at that grade (683.8 ps on the LSU ports and 526.0 ps on the snoop ports), in the working build folder at 8 threads. F12 and F13 give the slack of their last stage's report, and trial T1 that of global route. Runs P13 to F15 and B7 implement the RTL mended after freeze, in the working build folder at 8 threads, except P14 and T2, which ran in build folders of their own. P13's slack is that of the reset paths, which its constraints did not time during placement, and T2's that of global route.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +510,63 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 8,367
      - 48.17%
      - `grade-950.rst`
+   * - P13
+     - the frozen RTL placed by the flow of ``0afef82``, then its reset paths timed through clear arcs
+     - -573.2
+     - 
+     - not run
+     - not run
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `race-repairs.rst`
+   * - P14
+     - the RTL of ``f2ab403``, reset gates on the reset pins, detailed placement in a folder of its own
+     - -40.6
+     - 
+     - not run
+     - not run
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `race-repairs.rst`
+   * - T2
+     - the RTL of ``ab65720`` without the intake mends, to global route; stopped in detailed routing
+     - -113.1
+     - -2.95
+     - -45.4 (FF)
+     - 0
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `race-repairs.rst`
+   * - F15
+     - rev A at the grade from the mended RTL of ``52554c3``, to GDS with the resize stage of ``44ad68e``
+     - -1.7
+     - -0.002
+     - +2.7 (FF)
+     - 0
+     - 40,118, 0; resize 0
+     - 147.0 x 220.9
+     - 76,146
+     - 8,542
+     - 48.71%
+     - `race-repairs.rst`
+   * - B7
+     - rev B on F15 to GDS, no unreachable pins, one hold cell faster; SIGNOFF PASS at 900 MHz, setup -4.1 ps at 950 MHz at ``6f091a3``
+     - +0.5
+     - 0
+     - +3.1 (FF)
+     - 
+     - 109, 0
+     - 147.0 x 220.9
+     - 76,146
+     - 8,542
+     - 48.71%
+     - `race-repairs.rst`
