@@ -1,6 +1,6 @@
 # Load-order checker (Larches-VMC)
 
-The load-order checker watches the load elements that a vector LSU performs out of order. It records the cache line of every performed element in a four-bank snoop filter, and when an L2 invalidation or an L1 eviction hits a line that an early-performed element has read, it squashes that element and every younger one and replays their addresses to the LSU. The block is hardened flat as `load_order_checker` in ASAP7, with four `fakeram7_64x256` filter banks and four `fakeregfile_64x64` replay banks, at `WINDOW_DEPTH` 192. It is delivered in two revisions on one outline: rev A on the current port budgets, and rev B, an ECO that moves the snoop pins from the north edge to the east edge and meets the revised LSU and snoop budgets. Each revision is one layout, closed at the 950 MHz speed grade and signed off at both 900 MHz and 950 MHz.
+The load-order checker watches the load elements that a vector LSU performs out of order. It records the cache line of every performed element in a four-bank snoop filter, and when an L2 invalidation or an L1 eviction hits a line that an early-performed element has read, it squashes that element and every younger one and replays their addresses to the LSU. The block is hardened flat as `load_order_checker` in ASAP7, with four `fakeram7_64x256` filter banks and four `fakeregfile_64x64` replay banks, at `WINDOW_DEPTH` 192. It is delivered in two revisions on one outline: rev A on the current port budgets, and rev B, an ECO that moves the snoop pins from the north edge to the east edge and meets the revised LSU and snoop budgets. Each revision is one layout closed at the 950 MHz speed grade. Rev A is signed off at 900 MHz and 950 MHz, and rev B at 900 MHz, with one path open at 950 MHz.
 
 ![Routed layout of rev A, run F15, closed at 950 MHz](runs/routed-f15.png)
 
@@ -8,7 +8,7 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 The RTL changed after freeze to mend seven faults where two events meet at one edge or where the core reset crosses into `clk_reg`, each shown by a case of the bench run `test=races`, and to gate the ready and valid outputs by the reset pins, so that the reset-to-output bound is met and timed (`runs/race-repairs.rst`). Rev A was laid out again from that RTL at the 950 MHz grade (run F15), with a new resize stage on the routed database, and rev B was redone by its ECO on F15's database (run B7).
 
-The sign-off of commit `6f091a3`, whose RTL, constraints and flow built F15 and B7, ran the steps of `make signoff` two at a time in the working build folder, `signoff` with `--record`. Rev A gave SIGNOFF PASS at 900 MHz and at 950 MHz, and rev B at 900 MHz. Rev B at 950 MHz misses setup by 4.1 ps on one path, the `lsu_replay_ready` enable of the replay output's clock gate, which stands in `signoff/pending`, so rev B is not signed off at 950 MHz. Every project script and bad case passed. `runs/signoff.csv` and `runs/project-checks.csv` hold the figures.
+The sign-off of commit `6f091a3`, whose RTL, constraints and flow built F15 and B7, ran the steps of `make signoff` two at a time in the working build folder, `signoff` with `--record`. Rev A gave SIGNOFF PASS at 900 MHz and at 950 MHz, and rev B at 900 MHz. Rev B at 950 MHz misses setup by 4.1 ps on one path, the `lsu_replay_ready` enable of the replay output's clock gate, which stands in `signoff/pending`, so rev B is not signed off at 950 MHz. Every project script passed, and every bad case once one of them was given a new outline at commit `ed53113`, because the mended RTL's area had put the old one inside the utilization band. `runs/signoff.csv` and `runs/project-checks.csv` hold the figures.
 
 The two SRAM models are locked with the specification's limits, and `signoff lock` passes. The testbench is the project's own, and the cases of `test=races` were added to it without changing any existing check.
 
