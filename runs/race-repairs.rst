@@ -143,7 +143,7 @@ The steps of ``make signoff`` ran at commit ``6f091a3``, two at a time in the wo
 =========================  ============  ============  ============  ============
 Figure                     Rev A, 900    Rev A, 950    Rev B, 900    Rev B, 950
 =========================  ============  ============  ============  ============
-Verdict                    PASS          PASS          PASS          FAIL (slack)
+Verdict                    PASS          PASS          PASS          OPEN (slack)
 Checks passed              28            28            29            28 of 29
 Setup at SS                +38.8 ps      +1.0 ps       +16.7 ps      -4.1 ps
 Hold at FF                 +2.4 ps       +2.4 ps       +2.9 ps       +2.9 ps
@@ -156,7 +156,7 @@ ECO cells                                              3             3
 
 The reset figures are ``signoff``'s own items (``output_setup``), which time ``rst_core_n`` to ``lsu_ld_ready[1]`` as the worst output path at rev B's budgets, and agree with the timing sessions above. The project's scripts passed on both revisions: scan shift through 9 chains of 6,884 flops, the four-state simulation, the routed floorplan check (48.71%, 4.8% SLVT), clock slew at every tree pin (53.6 ps at SS, 48.2 at TT, 46.3 at FF, in both modes), the rev B pin check, and every bad case.
 
-Rev B at 950 MHz fails one item, which stands in ``signoff/pending``:
+Rev B at 950 MHz failed one item. With it in ``signoff/pending`` the configuration ran again and gave SIGNOFF OPEN, which ``runs/signoff.csv`` records:
 
 .. code-block:: text
 
@@ -171,3 +171,5 @@ Not run
 -------
 
 ``make release`` and its ``--release`` runs were not run, and no fresh clone built this layout. The resize stage was run once to completion on F15; its first try, which wrote the extracted session's database, crashed in routing and was replaced. The bench runs ``test=races`` at seed 1. Run by hand on the final RTL, it also passed at seeds 2 to 11 at 1.111 ns, and at seeds 1 to 3 at 1.052 ns.
+
+CI from a fresh clone of ``608d794`` with an empty home folder passed in 13.5 minutes on 7 cores (3.4 for lock, design, bench, coverage and mutants, 8.6 for the flow through placement with its checks, 1.4 for the four early sign-offs), while rev B's 950 MHz sign-off ran on the other 8.

@@ -8,7 +8,7 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 The RTL changed after freeze to mend seven faults where two events meet at one edge or where the core reset crosses into `clk_reg`, each shown by a case of the bench run `test=races`, and to gate the ready and valid outputs by the reset pins, so that the reset-to-output bound is met and timed (`runs/race-repairs.rst`). Rev A was laid out again from that RTL at the 950 MHz grade (run F15), with a new resize stage on the routed database, and rev B was redone by its ECO on F15's database (run B7).
 
-The sign-off of commit `6f091a3`, whose RTL, constraints and flow built F15 and B7, ran the steps of `make signoff` two at a time in the working build folder, `signoff` with `--record`. Rev A gave SIGNOFF PASS at 900 MHz and at 950 MHz, and rev B at 900 MHz. Rev B at 950 MHz misses setup by 4.1 ps on one path, the `lsu_replay_ready` enable of the replay output's clock gate, which stands in `signoff/pending`, so rev B is not signed off at 950 MHz. Every project script passed, and every bad case once one of them was given a new outline at commit `ed53113`, because the mended RTL's area had put the old one inside the utilization band. `runs/signoff.csv` and `runs/project-checks.csv` hold the figures.
+The sign-off of commit `6f091a3`, whose RTL, constraints and flow built F15 and B7, ran the steps of `make signoff` two at a time in the working build folder, `signoff` with `--record`. Rev A gave SIGNOFF PASS at 900 MHz and at 950 MHz, and rev B at 900 MHz. Rev B at 950 MHz misses setup by 4.1 ps on one path, the `lsu_replay_ready` enable of the replay output's clock gate, which stands in `signoff/pending`, so `signoff` gives SIGNOFF OPEN there and rev B is not signed off at 950 MHz. Every project script passed, and every bad case once one of them was given a new outline at commit `ed53113`, because the mended RTL's area had put the old one inside the utilization band. `runs/signoff.csv` and `runs/project-checks.csv` hold the figures. CI from a fresh clone of `608d794` with an empty home folder passed in 13.5 minutes.
 
 The two SRAM models are locked with the specification's limits, and `signoff lock` passes. The testbench is the project's own, and the cases of `test=races` were added to it without changing any existing check.
 
