@@ -125,7 +125,7 @@ A flush at slot ``F`` discards ``F`` and every younger slot, with no replay. It 
 
 Retire frees ``rob_retire_count`` slots from the retire pointer, at the edge after the one that samples ``rob_retire_valid``. Retiring a slot that is not performed sets ``ERROR.RETIRE`` and frees it all the same. An allocation that finishes after its element has retired or been flushed updates no entry: every element carries its full sequence number, and the window ignores a result whose number is no longer live or whose element was flushed. Such a result neither squashes the element for a full set nor counts in ``FULL_SET_COUNT`` or ``UNTRACKED_COUNT``.
 
-The vector ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot, nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, nor later until that slot has been performed again. The ROB can therefore act on a registered copy of the squash. The 12 cycles cover the worst case: an element counted early because an older slot was performed at ``T0-2``, a squash registered 8 cycles after ``T0`` and seen in the next cycle, and the ROB's registered reaction one cycle later. No squash, owed or allowed, can then name a slot that retires before the squash has taken effect.
+The vector ROB must not retire a slot earlier than 12 cycles after the latest intake of that slot or of any older slot, nor in the cycle after one in which ``lsu_squash_valid`` names that slot or an older one, unless a flush that takes effect at the end of that cycle covers the slot, nor later until that slot has been performed again. The ROB can therefore act on a registered copy of the squash. The 12 cycles cover the worst case: an element counted early because an older slot was performed at ``T0-2``, a squash registered 8 cycles after ``T0`` and seen in the next cycle, and the ROB's registered reaction one cycle later. No squash, owed or allowed, can then name a slot that retires before the squash has taken effect.
 
 Replay
 ^^^^^^
