@@ -98,22 +98,64 @@ set port_budget(scan_reg)  [expr {0.40 * $reg_period}]            ;# scan, clk_r
 
 # Count budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set reg_outside [at_mean_arrival clk_reg]
 
+# Take each corner's own reference register in a session with both corners
+# Sign-off times one corner a session against the register nearest that
+# corner's mean, while at_mean_arrival, given both corners, takes one register
+# for both. OpenSTA takes one reference pin a delay, so the maximum delays
+# count from the register nearest the slow corner's mean and the minimum
+# delays from the one nearest the fast corner's, where setup and hold bind.
+proc corner_reference {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} {
+        return [list -clock $name]
+    }
+    set mean [dict get $means $corner]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        set off [expr {abs([dict get $rising $name $corner] - $mean)}]
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "constraints: $name reaches no register on a rising edge at the $corner corner"
+    }
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    return [list -clock $name -reference_pin $pin]
+}
+proc port_reference {clock} {
+    if {![sta::multi_scene]} {
+        set words [at_mean_arrival $clock]
+        return [dict create max $words min $words]
+    }
+    if {[lsort [sta::scenes]] ne {fast slow}} {
+        error "constraints: a session with several corners must name them slow and fast, not [sta::scenes]"
+    }
+    return [dict create max [corner_reference $clock slow] min [corner_reference $clock fast]]
+}
+set core_outside [port_reference clk_core]
+set reg_outside [port_reference clk_reg]
+
+# Set an interface's budget on its inputs and outputs
+# The minimum delay is added beside the maximum only where the two count
+# from different registers, so that a session of one corner reads one delay.
 proc set_port_budget {patterns outside budget} {
     set inputs [get_ports -quiet -filter "direction == input" $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
     if {![llength $inputs] && ![llength $outputs]} {
         error "constraints: no port matches $patterns"
     }
+    set max_words [dict get $outside max]
+    set min_words [dict get $outside min]
+    set add [expr {$max_words eq $min_words ? {} : {-add_delay}}]
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -max $budget $inputs
-        set_input_delay {*}$outside -min 0 $inputs
+        set_input_delay {*}$max_words -max $budget $inputs
+        set_input_delay {*}$min_words -min 0 {*}$add $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$outside -max $budget $outputs
-        set_output_delay {*}$outside -min 0 $outputs
+        set_output_delay {*}$max_words -max $budget $outputs
+        set_output_delay {*}$min_words -min 0 {*}$add $outputs
     }
 }
 
