@@ -219,7 +219,7 @@ Scan and clock gating
 
 Every flop is a scan flop except the reset synchronizers and the first stage of each synchronizer. There are 9 chains, 8 on ``clk_core`` and 1 on ``clk_reg``, so that no chain crosses a clock. The scan ports stand in the RTL with ``scan_out`` tied low and are stitched by placement order in the flow.
 
-The window is clock-gated in groups of four entries, and the event counters and the replay output in groups of their own. The replay output has six groups: the valid bits, the output data of each lane and the skid data. The slot word shares lane 0's gate. The filter macros' clock is gated by their access, and the replay macros' write clock by the write, because the macros' Liberty charges 1.345 pJ on every clock edge whatever the enables say. The replay macros' read clocks run in every cycle in which the replay engine may read. This is known one cycle ahead, because a read needs an entry that the last cycle's replay left squashed or that a squash at one of the last two edges reached. Every clock gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
+The window is clock-gated in groups of four entries, and the event counters and the replay output in groups of their own. The replay output has three groups: the valid bits, the output data and the skid data. The filter macros' clock is gated by their access, and the replay macros' write clock by the write, because the macros' Liberty charges 1.345 pJ on every clock edge whatever the enables say. The replay macros' read clocks run in every cycle in which the replay engine may read. This is known one cycle ahead, because a read needs an entry that the last cycle's replay left squashed or that a squash at one of the last two edges reached. Every clock gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
 
 Clock tree
 ----------
@@ -283,7 +283,7 @@ The whole block drew 26.5 mW in that run, and the static drop was 1.20% on VDD a
 Budgets
 -------
 
-Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which the replay output uses in the same cycle, because a registered ready would let the LSU take a beat twice. It drives the enables of the output data's four clock gates, one gate from the pin, and the muxes of the eight valid flops. A clock gate's pin sits ahead of its registers by the depth of the tree below it, and this path ends there, so the output data has a gate for each lane. Each gate clocks 52 or 58 registers, where a single gate for all 214 clocked them through three buffer levels and its pin arrived about 180 ps ahead of the register mean.
+Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which the replay output uses in the same cycle, because a registered ready would let the LSU take a beat twice. It selects the hold muxes of the 214 output data registers and of the eight valid flops, and reaches no clock gate enable. A clock gate's pin sits ahead of its registers by the depth of the tree below it, about 180 ps for a gate of 214 registers, which would leave this path too little of the period. The output data's gate is open whenever the output stage holds a beat or a beat waits for it.
 
 =================  ========  ========  ============================
 Interface          Rev A     Rev B     Left inside the block, rev B

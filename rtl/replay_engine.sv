@@ -369,39 +369,35 @@ module replay_engine
   end
 
   // Load the output and skid data through clock gates
-  // The ready pin reaches the output data only through the enables of its
-  // clock gates, one gate from the pin, and never through a data mux. The
-  // skid entry takes every read beat, because a beat is read only while the
-  // skid entry is empty, so the entry is never full while the read stage is.
-  logic out_load;
+  // lsu_replay_ready reaches the output data through its hold mux and never
+  // through a clock gate enable. A gate's clock pin sits ahead of its
+  // registers by the depth of the tree below it, about 180 ps for the 214
+  // output registers at SS, which rev B's 950 MHz budget does not leave. The
+  // gate is open while the output stage holds a beat or a beat waits, and the
+  // mux selects on output_free alone, since its value while the gate is shut
+  // is never loaded. The skid entry takes every read beat, because a beat is
+  // read only while the skid entry is empty, so the entry is never full while
+  // the read stage is.
+  logic out_open;
   logic skid_load;
-  logic [LANES-1:0] out_clock;
+  logic out_clock;
   logic skid_clock;
 
-  assign out_load = (|out_valid & lsu_replay_ready) | (~|out_valid & (|read_valid | |skid_valid));
+  assign out_open = |out_valid | |read_valid | |skid_valid;
   assign skid_load = |read_valid;
 
-  // Clock the output data through one gate a lane
-  // A gate sits ahead of the registers that it clocks by the depth of the
-  // tree below it, and lsu_replay_ready has only the time from its budget to
-  // that gate's clock pin. One gate for all 214 registers clocked them
-  // through three buffer levels, and its clock pin arrived about 180 ps
-  // ahead of the register mean at SS.
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_out_lane
-    clock_gate u_out_clock_gate (
-      .clk         (clk_core),
-      .enable      (out_load),
-      .test_enable (scan_en),
-      .gated_clk   (out_clock[lane])
-    );
+  clock_gate u_out_clock_gate (
+    .clk         (clk_core),
+    .enable      (out_open),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
 
-    always_ff @(posedge out_clock[lane]) begin
-      out_addr[lane] <= front_addr[lane];
+  always_ff @(posedge out_clock) begin
+    if (output_free) begin
+      out_word <= front_word;
+      out_addr <= front_addr;
     end
-  end
-
-  always_ff @(posedge out_clock[0]) begin
-    out_word <= front_word;
   end
 
   clock_gate u_skid_clock_gate (
