@@ -349,6 +349,77 @@ dict for {name entry} $macro_gates {
         [expr {$latency - $register_mean}]]
 }
 
+# Delay the gated branches of port registers that sit ahead of the mean
+# A port path that ends at a register counts from the register mean, so a
+# gated branch of port registers that the tree clocks early spends the
+# port's budget. In run F17 the replay output's 214 registers sat 5 to 27 ps
+# ahead of the mean, and lsu_replay_ready, which reaches them through their
+# hold mux in the same cycle, missed rev B's 950 MHz budget by 17.7 ps on the
+# routed database. A buffer goes between such a gate and its tree while the
+# branch's earliest register is ahead by more than half the port tolerance,
+# and only while its latest stays within the tolerance after the mean.
+proc branch_latencies {corner} {
+    set latency {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+        if {[dict exists $corners $corner]} {
+            dict set latency [get_full_name [$pin instance]] [expr {[dict get $corners $corner] * 1e12}]
+        }
+    }
+    set port_cells [port_registers]
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {![dict exists $latency $name]} continue
+        set root [tree_root [$clock_iterm getNet]]
+        dict lappend branches $root [list [dict get $latency $name] [dict exists $port_cells $name]]
+    }
+    return $branches
+}
+set branch_buffers 0
+set tolerance $::env(CTS_PORT_TOLERANCE)
+for {set round 1} {$round <= $::env(CTS_BRANCH_ROUNDS)} {incr round} {
+    set register_mean [register_mean_latency clk_core slow]
+    set delayed 0
+    dict for {root entries} [branch_latencies slow] {
+        set net [$block findNet $root]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} continue
+        if {![llength [lsearch -all -index 1 $entries 1]]} continue
+        set values [lmap entry $entries {lindex $entry 0}]
+        set lead [expr {$register_mean - [tcl::mathfunc::min {*}$values]}]
+        set lag [expr {[tcl::mathfunc::max {*}$values] - $register_mean}]
+        if {$lead <= $tolerance / 2.0 || $lag + $::env(CTS_BRANCH_DELAY) > $tolerance} continue
+        set gate [$driver getInst]
+        lassign [$gate getLocation] x y
+        insert_buffer -net $root -buffer_cell $::env(CTS_BRANCH_BUFFER) \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_branch_buffer_$branch_buffers
+        set gate_net [[$gate findITerm GCLK] getNet]
+        $gate_net setSigType CLOCK
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+            }
+        }
+        incr branch_buffers
+        incr delayed
+        report_line [format "branch %s: %d registers, %.1f to %+.1f ps from the mean, delayed by a buffer" \
+            $root [llength $values] [expr {-$lead}] $lag]
+    }
+    if {!$delayed} break
+    estimate_parasitics -placement
+}
+dict for {root entries} [branch_latencies slow] {
+    if {![llength [lsearch -all -index 1 $entries 1]]} continue
+    set values [lmap entry $entries {lindex $entry 0}]
+    set register_mean [register_mean_latency clk_core slow]
+    report_line [format "port branch %s: %d registers, %+.1f to %+.1f ps from the mean" $root [llength $values] \
+        [expr {[tcl::mathfunc::min {*}$values] - $register_mean}] [expr {[tcl::mathfunc::max {*}$values] - $register_mean}]]
+}
+report_line [format "branch buffers: %d" $branch_buffers]
+
 # Move port registers to leaves near the register mean
 # Port budgets count from the mean, so a port register that the tree clocks
 # early or late spends budget. Each one that is further off than the

@@ -108,10 +108,34 @@ foreach net $clock_nets {
     report_line [format "clock net %s: %.1f ps, %.1f ps after resizing its buffers" [get_full_name $net] $before [net_slew $net]]
 }
 
+# Cells of one family and flavor, smallest first
+proc family_sizes {master} {
+    if {![regexp {^(.+?)(xp[0-9]+|x[0-9]+(p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $master -> family size fraction flavor]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavor] {
+        set name [get_name $cell]
+        if {![regexp "^${family}(xp\[0-9\]+|x\[0-9\]+(p\[0-9\]+)?f?)_ASAP7_75t_${flavor}\$" $name]} continue
+        set barred 0
+        foreach pattern $::env(ECO_DONT_USE) {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$barred} continue
+        lappend sizes [list [get_property $cell area] $name]
+    }
+    return [lmap entry [lsort -real -index 0 -unique $sizes] {lindex $entry 1}]
+}
+
 # Upsize the drivers of data nets over the slew limit
 # A buffer takes the next larger size until every pin of its net is under the
-# limit less the margin. Another driver is left to the report, which fails
-# the stage.
+# limit less the margin. Another driver, logic or a register, takes the next
+# larger size of its own family in the same way, because run F17 left 35 pins
+# over the limit after routing, 22 of them on nets that no buffer drives.
+# A net that is still over when its driver has no larger size is left to the
+# report.
 report_check_types -max_slew -violators > $out/12_resize_slew.txt
 set handle [open $out/12_resize_slew.txt]
 set data_nets [dict create]
@@ -143,32 +167,21 @@ dict for {name net} $data_nets {
             dict set resized $inst_name [list $master $candidate]
             if {[net_slew $net] <= $::env(RESIZE_DATA_TARGET)} break
         }
+    } else {
+        set sizes [family_sizes $master]
+        set index [lsearch -exact $sizes $master]
+        foreach candidate [lrange $sizes [expr {$index + 1}] end] {
+            if {$index < 0} break
+            replace_cell $inst $candidate
+            dict set resized $inst_name [list $master $candidate]
+            if {[net_slew $net] <= $::env(RESIZE_DATA_TARGET)} break
+        }
     }
-    report_line [format "data net %s: %.1f ps, %.1f ps after resizing %s" $name $before [net_slew $net] $inst_name]
+    report_line [format "data net %s: %.1f ps, %.1f ps after resizing %s to %s" $name $before [net_slew $net] \
+        $inst_name [get_property $inst ref_name]]
 }
 report_limits "resized"
 report_clock_slew "resized"
-
-# Cells of one family and flavor, smallest first
-proc family_sizes {master} {
-    if {![regexp {^(.+?)(xp[0-9]+|x[0-9]+(p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $master -> family size fraction flavor]} {
-        return {}
-    }
-    set sizes {}
-    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavor] {
-        set name [get_name $cell]
-        if {![regexp "^${family}(xp\[0-9\]+|x\[0-9\]+(p\[0-9\]+)?f?)_ASAP7_75t_${flavor}\$" $name]} continue
-        set barred 0
-        foreach pattern $::env(ECO_DONT_USE) {
-            if {[string match $pattern $name]} {
-                set barred 1
-            }
-        }
-        if {$barred} continue
-        lappend sizes [list [get_property $cell area] $name]
-    }
-    return [lmap entry [lsort -real -index 0 -unique $sizes] {lindex $entry 1}]
-}
 
 # Upsize logic on the failing setup paths
 # The threshold-voltage stage has already given these cells their fastest
