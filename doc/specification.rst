@@ -229,6 +229,7 @@ Both clocks enter on the south edge. The clock tree is built in the flow, and it
 * The ``clk_core`` port wire gets a chain of ``BUFx12_ASAP7_75t_L``, one every 40 um, up to the tree root. Every sink shares it, so it adds latency and no skew.
 * The tree builder makes one tree for each gated net and balances the gated branches against the free ones with delay buffers. Leaf buffers take up to 16 sinks within 30 um, and the clock gates are clustered 4 within 30 um. The builder puts a buffer every 50 um along its branches.
 * The SRAM clock gates (``ICGx8DC_ASAP7_75t_R``, because a macro clock pin takes 25 fF) are taken off the tree before it is built and hung on the register tree afterwards. Each gate gets a ``BUFx8_ASAP7_75t_L`` of its own beside the driver of the tree net whose arrival brings the macro pin nearest the mean arrival at the registers, and each macro clock pin is driven by a ``BUFx16f_ASAP7_75t_L`` beside it. The search starts within 60 um of the gate and widens to 120, 240 and 480 um until a net brings the pin within 15 ps of the mean. The delay from the tree net to the macro pin is measured at each choice and predicted for the next one from a line through the measured points, because it grows with the distance. The wire from the buffer to the gate gets a ``BUFx8_ASAP7_75t_L`` repeater every 50 um. In run F14 the eight macro clock pins arrive within 17.7 ps of the register mean at SS (filter bank 0 at 296.1 ps against a mean of 313.8 ps, the furthest).
+* A clock gate whose registers include port registers gets a ``BUFx12_ASAP7_75t_L`` on its clock pin while its earliest register arrives more than 12.5 ps ahead of the mean, as long as its latest stays within 25 ps after it. The gate and its registers move later together, so the gate's enable gains the same time.
 * A port register that arrives more than 25 ps from the mean is moved to a leaf near the mean, because port budgets count from the mean.
 * Trunk nets keep the minimum width and are spaced at 72 nm. The kit's width tables allow only the minimum and five times the minimum on M4 to M7, so a double width is not used.
 
@@ -283,7 +284,7 @@ The whole block drew 26.5 mW in that run, and the static drop was 1.20% on VDD a
 Budgets
 -------
 
-Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which the replay output uses in the same cycle, because a registered ready would let the LSU take a beat twice. It selects the hold muxes of the 214 output data registers and of the eight valid flops, and reaches no clock gate enable. A clock gate's pin sits ahead of its registers by the depth of the tree below it, about 180 ps for a gate of 214 registers, which would leave this path too little of the period. The output data's gate is open whenever the output stage holds a beat or a beat waits for it.
+Port budgets count from the mean clock arrival at the registers. Every port of the LSU interface is registered at its pin inside the block, because the clock tree gives no help. The one exception is ``lsu_replay_ready``, which the replay output uses in the same cycle, because a registered ready would let the LSU take a beat twice. It drives the enable of the clock gate of the output data, one gate from the pin, and the muxes of the eight valid flops. A clock gate's pin sits ahead of its registers by the depth of the tree below it, about 180 ps for this gate of 214 registers, and this enable path ends there. The flow therefore gives the gate's clock pin a buffer of its own wherever the tree clocks a gated branch of port registers well ahead of the register mean, which moves the gate and its registers later together (see Clock tree).
 
 =================  ========  ========  ============================
 Interface          Rev A     Rev B     Left inside the block, rev B

@@ -350,14 +350,16 @@ dict for {name entry} $macro_gates {
 }
 
 # Delay the gated branches of port registers that sit ahead of the mean
-# A port path that ends at a register counts from the register mean, so a
-# gated branch of port registers that the tree clocks early spends the
-# port's budget. In run F17 the replay output's 214 registers sat 5 to 27 ps
-# ahead of the mean, and lsu_replay_ready, which reaches them through their
-# hold mux in the same cycle, missed rev B's 950 MHz budget by 17.7 ps on the
-# routed database. A buffer goes between such a gate and its tree while the
-# branch's earliest register is ahead by more than half the port tolerance,
-# and only while its latest stays within the tolerance after the mean.
+# A port path that ends at a register counts from the register mean, and one
+# that ends at a clock gate's enable from the gate's clock pin, which sits
+# ahead of its registers by the depth of the tree below it. In run B7 the
+# replay output's gate took lsu_replay_ready in the same cycle, its 214
+# registers sat 10 to 22 ps ahead of the mean at the tree stage, its clock
+# pin 181 ps ahead of the reference register, and rev B missed its 950 MHz
+# budget there by 4.1 ps. A buffer goes on the clock pin of a gate whose
+# registers include port registers while the earliest is ahead by more than
+# half the port tolerance, and only while the latest stays within the
+# tolerance after the mean. The gate and its registers then move together.
 proc branch_latencies {corner} {
     set latency {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
@@ -393,19 +395,14 @@ for {set round 1} {$round <= $::env(CTS_BRANCH_ROUNDS)} {incr round} {
         set lag [expr {[tcl::mathfunc::max {*}$values] - $register_mean}]
         if {$lead <= $tolerance / 2.0 || $lag + $::env(CTS_BRANCH_DELAY) > $tolerance} continue
         set gate [$driver getInst]
+        set gate_name [string map {\\ ""} [$gate getName]]
         lassign [$gate getLocation] x y
-        insert_buffer -net $root -buffer_cell $::env(CTS_BRANCH_BUFFER) \
+        insert_buffer -buffer_cell $::env(CTS_BRANCH_BUFFER) -load_pins [get_pins $gate_name/CLK] \
             -location [list [microns $x] [microns $y]] -buffer_name clock_branch_buffer_$branch_buffers
-        set gate_net [[$gate findITerm GCLK] getNet]
-        $gate_net setSigType CLOCK
-        foreach iterm [$gate_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
-            }
-        }
+        [[$gate findITerm CLK] getNet] setSigType CLOCK
         incr branch_buffers
         incr delayed
-        report_line [format "branch %s: %d registers, %.1f to %+.1f ps from the mean, delayed by a buffer" \
+        report_line [format "branch %s: %d registers, %.1f to %+.1f ps from the mean, gate clock pin delayed by a buffer" \
             $root [llength $values] [expr {-$lead}] $lag]
     }
     if {!$delayed} break

@@ -46,17 +46,13 @@ set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 # incremental route, so that only the nets it touches are routed again.
 # Slew is repaired with a margin, because the extracted wires of run F3 came
 # out longer than the global routes and left 64 pins over the limit at SS.
-# Hold repair may not break setup, as in the tree stage. Setup repair works
-# on every failing endpoint here, where the tree stage repairs only the worst.
-# In run F17 the 214 replay output registers shared the path from
-# lsu_replay_ready that only the worst endpoint's repair would have touched,
-# and they missed by up to 48 ps on the routed database.
+# Hold repair may not break setup, as in the tree stage.
 global_route -start_incremental
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
     -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
 if {[speed_up_failing_gates]} {
-    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(GROUTE_REPAIR_TNS) \
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
         -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -max_utilization $::env(CTS_MAX_UTILIZATION)
 }
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)

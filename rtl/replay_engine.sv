@@ -369,36 +369,24 @@ module replay_engine
   end
 
   // Load the output and skid data through clock gates
-  // lsu_replay_ready reaches the output data through its hold mux and never
-  // through a clock gate enable. A gate's clock pin sits ahead of its
-  // registers by the depth of the tree below it, about 180 ps for the 214
-  // output registers at SS, which rev B's 950 MHz budget does not leave. The
-  // gate is open while the output stage holds a beat or a beat waits, and the
-  // mux selects on output_free alone, since its value while the gate is shut
-  // is never loaded. The skid entry takes every read beat, because a beat is
-  // read only while the skid entry is empty, so the entry is never full while
-  // the read stage is.
-  logic out_open;
+  // The ready pin reaches the output data only through its clock gate's
+  // enable, one gate from the pin, and never through a data mux. The skid
+  // entry takes every read beat, because a beat is read only while the skid
+  // entry is empty, so the entry is never full while the read stage is.
+  logic out_load;
   logic skid_load;
   logic out_clock;
   logic skid_clock;
 
-  assign out_open = |out_valid | |read_valid | |skid_valid;
+  assign out_load = (|out_valid & lsu_replay_ready) | (~|out_valid & (|read_valid | |skid_valid));
   assign skid_load = |read_valid;
 
   clock_gate u_out_clock_gate (
     .clk         (clk_core),
-    .enable      (out_open),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clock)
   );
-
-  always_ff @(posedge out_clock) begin
-    if (output_free) begin
-      out_word <= front_word;
-      out_addr <= front_addr;
-    end
-  end
 
   clock_gate u_skid_clock_gate (
     .clk         (clk_core),
@@ -406,6 +394,11 @@ module replay_engine
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
+
+  always_ff @(posedge out_clock) begin
+    out_word <= front_word;
+    out_addr <= front_addr;
+  end
 
   always_ff @(posedge skid_clock) begin
     skid_word <= read_word;
