@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database. Runs F12 to F14 implement the 950 MHz grade against rev B's budgets at that grade (683.8 ps on the LSU ports and 526.0 ps on the snoop ports), in the working build folder at 8 threads. F12 and F13 give the slack of their last stage's report, and trial T1 that of global route. Runs P13 to F15 and B7 implement the RTL mended after freeze, in the working build folder at 8 threads, except P14 and T2, which ran in build folders of their own. P13's slack is that of the reset paths, which its constraints did not time during placement, and T2's that of global route.
+Every run of the flow that decided something, newest last. Slack is setup at SS with 5% OCV and 33 ps uncertainty, against the rev B port budgets that the flow optimizes for. Placement runs (P) have ideal clocks and estimated wires. Routing runs (F) give the last stage reached, with extracted parasitics for a final database; their hold column is the worst hold slack at FF in ps, their overflow is that of global routing, and their DRC column counts detailed-routing violations. Trials at global route (G) and on a routed database (E) ran at 4 threads in build folders of their own, and their slack is that of global-route estimates (G) or of extracted routes (E). Rev B runs (R for trials, B for the ECO as committed) start from run F5's final database and ran at 8 threads; their DRC column counts the violations of the rerouting in each pass, and R2's slack is that of the routed-database stage's own report. Run C1 rebuilt both revisions from a fresh clone at 8 threads, and its figures are those of the runs before it. Runs F7, F8 and B3 ran in C1's clone with the constraints read after the parasitics, and B3 starts from F8's final database. Runs F9, F10 and B4 ran on the 48% outline at 8 threads, in a build folder whose synthesis was C1's, and B4 starts from F10's final database. Commit ``2ddae3a`` and a comment in ``flow/timing.tcl`` call F9 and F10 by the names G1 and G2, which this table had already given to earlier trials. Runs F11 and B5 are the release run, from a fresh clone of ``6573148`` with an empty build folder at 8 threads, and B5 starts from F11's final database. Runs F12 to F14 implement the 950 MHz grade against rev B's budgets at that grade (683.8 ps on the LSU ports and 526.0 ps on the snoop ports), in the working build folder at 8 threads. F12 and F13 give the slack of their last stage's report, and trial T1 that of global route. Runs P13 to F15 and B7 implement the RTL mended after freeze, in the working build folder at 8 threads, except P14 and T2, which ran in build folders of their own. P13's slack is that of the reset paths, which its constraints did not time during placement, and T2's that of global route. Runs F16 to F19 and B8 mend the replay ready path at rev B's 950 MHz budget, in the working build folder at 8 threads with the port budgets counted from each corner's own reference register, except trial T3 (6 threads, a build folder of its own), whose slack is that of the tree stage; F16's is that of global route, where it was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -570,3 +570,39 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 8,542
      - 48.71%
      - `race-repairs.rst`
+   * - F16
+     - the RTL of ``4313952``, one output data clock gate a lane, from synthesis; stopped in detailed routing
+     - -72.2
+     - -3.23
+     - +3.1 (FF)
+     - 0
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `replay-ready.rst`
+   * - T3
+     - the ready on the output data's hold mux, selected by the old enable, to the tree stage
+     - -26.9
+     - -3.69
+     - 
+     - not run
+     - not run
+     - 147.0 x 220.9
+     - 
+     - 
+     - 
+     - `replay-ready.rst`
+   * - F17
+     - the RTL of ``867360f``, the ready on the hold mux, from synthesis to GDS
+     - -59.9
+     - -0.83
+     - -1.4 (FF)
+     - 0
+     - 0; resize 0
+     - 147.0 x 220.9
+     - 78,598
+     - 8,784
+     - 49.45%
+     - `replay-ready.rst`

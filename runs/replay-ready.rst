@@ -1,0 +1,94 @@
+Replay ready at rev B's 950 MHz budget
+======================================
+
+The sign-off of ``6f091a3`` (runs F15 and B7) gave SIGNOFF OPEN for rev B at 950 MHz: setup missed by 4.1 ps at SS on one endpoint, ``lsu_replay_ready`` to the enable of the replay output's clock gate, at rev B's 683.8 ps budget. Runs F16 to F19 and B8 mend that path, and the flow now reads port budgets from the reference register that ``signoff`` takes at each corner. Every run used 8 threads on cores 0 to 7 in the working build folder, except trial T3 (6 threads, a build folder of its own). Slack is setup at SS and hold at FF in ps, from the flow's stage reports unless a line names ``signoff``.
+
+Cause
+-----
+
+``lsu_replay_ready`` is not registered, because a registered ready would let the LSU take a beat twice. It drove the enable of the clock gate of the 214 output data registers, which the tree builder clocked through three buffer levels, so the gate's clock pin arrived well ahead of the registers:
+
+.. code-block:: text
+
+   B7, signoff setup.rpt at SS (rev B, 950 MHz)
+                                        1.0290 v input external delay      (reference u_element_window.bankset[742]_reg/CLK, 345.2 ps)
+     0.0273    1.0580 v input32166/Y (BUFx3_ASAP7_75t_SL)
+     0.0354    1.0933 ^ _103738_/Y (NOR2x1p5_ASAP7_75t_SL)
+     0.0436    1.1369 v _106536_/Y (AOI31xp67_ASAP7_75t_SL)
+               1.1408 v u_replay_engine.u_out_clock_gate.u_cell/ENA (ICGx1_ASAP7_75t_SL)
+     ...       1.2161 ^ u_replay_engine.u_out_clock_gate.u_cell/CLK    (164.1 ps after the edge)
+    -0.0464    1.1367   library setup time
+              -0.0041   slack (VIOLATED)
+
+The gate's clock pin sat 181 ps ahead of the reference register. A probe of every input port into every clock gate enable on B7 found this path alone at risk: the other enables that a port reaches are the window groups' from ``rst_core_n``, which has 254 ps or more.
+
+The flow had read +0.5 ps on the same path. OpenSTA takes one reference pin for each port delay, and ``at_mean_arrival``, given a session with the slow and fast corners, picks the register nearest the mean at both, while ``signoff`` times each corner in a session of its own against the register nearest that corner's mean.
+
+Port reference at each corner
+-----------------------------
+
+``constraints/common.sdc`` now counts the maximum delays from the register nearest the slow corner's mean and the minimum delays from the one nearest the fast corner's mean when a session holds both corners, and calls ``at_mean_arrival`` as before in a session of one corner. On B7's database the flow's session took ``signoff``'s reference register at SS:
+
+=========================================  ==============  ==============  ==============
+B7, ``lsu_replay_ready`` to the gate       flow, before    flow, after     ``signoff``
+=========================================  ==============  ==============  ==============
+reference register at SS                   another         bankset[742]    bankset[742]
+required time                                              1,136.72 ps     1,136.72 ps
+setup slack at SS                          +0.5 ps         -1.4 ps         -4.1 ps
+hold slack at FF (whole design)                            +2.9 ps         +2.9 ps
+=========================================  ==============  ==============  ==============
+
+The 2.7 ps left between the flow and ``signoff`` on that path come from the two extractions, since the required times agree.
+
+F16: one clock gate a lane
+--------------------------
+
+Commit ``4313952`` split the gate into one for each lane (52 registers, 58 with the slot word), so that each would sit nearer its registers. The tree builder hung lane 0's gate as far ahead of the reference as the single gate had been (206 ps against 388 ps at the tree stage), and the lane branches came out 1 to 39 ps ahead of the mean. Global route read -51.0 ps on lane 0's enable and -72.2 ps worst, -3.23 ns in all, against -48.0 ps and -0.34 ns in F15, so the run was stopped in detailed routing.
+
+T3 and F17: the ready at a hold mux
+-----------------------------------
+
+The output data's gate now opens whenever the output stage holds a beat or a beat waits, and the ready selects the registers' hold mux, so the port path ends at register data pins near the mean. Trial T3 selected the mux on the old enable expression and read -26.9 ps and -3.69 ns after the tree stage: the 214 endpoints missed by up to 35 ps, because synthesis had put two gates between the ready and its fanout tree. Commit ``867360f`` selects on ``output_free`` instead, the signal that already steers the valid flops; the value that the mux gives while the gate is shut is never loaded, so the registers load exactly when the old enable was high. The testbench passed unchanged, with coverage and the same three surviving mutants.
+
+Run F17 laid that RTL out from synthesis:
+
+==================  ==================  ==================================================
+Stage               F17                 Worst endpoint
+==================  ==================  ==================================================
+tree stage          -12.9 / -0.50 ns
+global route        -46.8 / -5.61 ns    window group 42's enable, then the output data pins
+routed, no swaps    -48.3 / -1.46 ns
+flavor stage        -27.2 / -0.76 ns    ``error_retire_reg``, then ``lsu_replay_addr[197]_reg``
+resize stage        -17.7 / -0.42 ns    ``lsu_replay_addr[197]_reg``, no larger size gains
+final               -59.9 / -0.83 ns    window group 42's enable
+==================  ==================  ==================================================
+
+The ready path on the routed database took 243 ps from the port to the data pin, against a reference register 77 ps later than the capturing register's early arrival, because the tree clocked the output data branch 5 to 27 ps ahead of the mean. 35 pins were over the 320 ps slew limit after routing, and the resize stage, which gave only buffers a larger size, left 22. F17 also placed 78,598 cells at 49.45% utilization, above the band's 49%: synthesis of the new RTL gave 62 um2 more than F15's and placement ended 25.9 ps short on the oldest-slot search where F15's had met, so the later stages inserted more buffers.
+
+F18: the branch delayed
+-----------------------
+
+F18 started from F17's placement, with three changes to the flow:
+
+* The tree stage put a buffer between a clock gate and its tree while the gate's registers included port registers and the earliest was more than half the port tolerance (12.5 ps) ahead of the mean, as long as the latest stayed within the tolerance after it. Two buffers moved the output data branch from -27.1 to -11.1 ps to +1.0 to +17.1 ps from the mean, because the first one also took the tree's load off the gate and gained only 6.6 ps.
+* Global route repaired setup on every failing endpoint, where the tree stage repairs only the worst.
+* The resize stage gave a logic or register driver of a net over the slew limit the next larger size of its family, as it does for buffers.
+
+The ready paths left the list of failing endpoints, and no pin was over the slew limit after routing, but the netlist of the new RTL missed elsewhere:
+
+==================  ==================  ==================================================
+Stage               F18                 Worst endpoint
+==================  ==================  ==================================================
+tree stage          -8.1 / -0.04 ns
+global route        -66.6 / -0.88 ns    ``u_squash_select.match_q[114]_reg``
+routed, no swaps    -77.8 / -0.48 ns    ``error_retire_reg``
+flavor stage        -77.7 / -0.13 ns    ``error_retire_reg``
+resize stage        -61.2 / -0.12 ns    ``error_retire_reg``, no larger size gains
+==================  ==================  ==================================================
+
+``error_retire_reg`` takes the OR of 192 entries' retire errors, and its path crossed the window through 12 repair buffers and weak cells (``NOR5xp2`` at 121.7 ps). F15's netlist met it. Global route also counted 78,568 cells at 49.47% utilization, against 76,146 and 48.72% in F15, of which 1,295 cells and 155 um2 were repair buffers and 921 cells and 67 um2 the synthesized netlist. The run was stopped in the resize stage.
+
+F19: the RTL of F15, the gate's clock pin delayed
+-------------------------------------------------
+
+Commit ``8c7688d`` returns to the RTL of ``6f091a3``, so synthesis gives F15's netlist (61,851 cells, 6,539.1 um2) and the placement is F15's. The replay output's clock gate keeps ``lsu_replay_ready`` on its enable. The tree stage's branch step now puts its buffer on the gate's clock pin, where the gate and its registers move later together and the gate's enable gains the same time, and global route repairs the worst endpoint again. The resize stage keeps the sizing of any slew driver.

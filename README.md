@@ -67,11 +67,11 @@ Release 1.0 is commit `6573148`. It was closed at 900 MHz only, and it stays bui
 - The route sessions that rev B's ECO and rev A's resize stage share look for pins that the router's first pass cannot reach by modelling this OpenROAD build's worker grid (7 gcells, offsets 0 to -6). A tool with another grid can stop the route with DRT-1231, which fails the stage rather than passing it.
 - Three mutants of `signoff`'s draw survive the bench, within its bars (28 of 30 caught, 19 of 20 in control logic): the replay engine's present condition (`|lane_offered` stuck at 1), which changes only `lsu_replay_slot` while no lane is valid, the reset value of the snoop port's compare-valid bit, which adds one empty compare after reset, and replay bank 3's write enable held high at the macro pin, which matters only in scan shift. None changes an output that the specifications define (`runs/release-1.0.rst`).
 - Power, static IR drop and every timing arc at an SRAM rest on the SRAMs' typical-only Liberty and are estimates (`doc/integration.rst`, section Estimates).
-- In the flow's two-corner sessions the port budgets' reference register is the one nearest the mean at both corners, while `signoff` picks one per corner, so the flow's figures on port paths can differ from `signoff`'s by a few ps. On B7 the flow read +0.5 ps at rev B's 950 MHz budget where `signoff` read -4.1 ps.
+- The flow's own extraction reads port paths a few ps better than `signoff`'s. Both count the port budgets from the same register at each corner, and on B7 the flow read -1.4 ps where `signoff` read -4.1 ps, with equal required times.
 
 ## RTL freeze
 
-The RTL was frozen at commit `c6c8ed1` (WINDOW_DEPTH 192). After freeze, an RTL change needs a reason from a report, a review or a failing test. It changed once since, from commit `0ef6436` to `52554c3`, to mend the faults that the cases of `test=races` show and to gate the ready and valid outputs by the reset pins (`runs/race-repairs.rst`). Runs F15 and later implement that RTL. The outline was fixed with the RTL and sized once more at commit `f99b680`, because the first one missed the requirements' 48%. The core is sized from run F8's measured area, and the specification's limits hold the die to 34,100 um2 at most.
+The RTL was frozen at commit `c6c8ed1` (WINDOW_DEPTH 192). After freeze, an RTL change needs a reason from a report, a review or a failing test. It changed once since, from commit `0ef6436` to `52554c3`, to mend the faults that the cases of `test=races` show and to gate the ready and valid outputs by the reset pins (`runs/race-repairs.rst`). Runs F15 and later implement that RTL, except F16 to F18, which laid out two changes to the replay output that commit `8c7688d` took back (`runs/replay-ready.rst`). The outline was fixed with the RTL and sized once more at commit `f99b680`, because the first one missed the requirements' 48%. The core is sized from run F8's measured area, and the specification's limits hold the die to 34,100 um2 at most.
 
 | Outline | Size | Area |
 |---|---|---|
@@ -105,7 +105,7 @@ The RTL was frozen at commit `c6c8ed1` (WINDOW_DEPTH 192). After freeze, an RTL 
 - `doc/interface.rst`: ports, handshakes, registers and resets, cycle by cycle
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: views, pins, supplies, clocks and timing of both grades for the top level
-- `runs/runs.rst`: the table of runs and a record of each run that decided something; the runs of the mended RTL, F15 and B7, are in `runs/race-repairs.rst`, the 950 MHz runs F12 to F14 and B6 in `runs/grade-950.rst`, the correlation of global route with the routed database in `runs/correlation.rst`, and the release 1.0 run in `runs/release-1.0.rst`
+- `runs/runs.rst`: the table of runs and a record of each run that decided something; the runs F16 to F19 and B8, which mend the replay ready path, are in `runs/replay-ready.rst`, the runs of the mended RTL, F15 and B7, in `runs/race-repairs.rst`, the 950 MHz runs F12 to F14 and B6 in `runs/grade-950.rst`, the correlation of global route with the routed database in `runs/correlation.rst`, and the release 1.0 run in `runs/release-1.0.rst`
 - `runs/signoff.csv`: the figures that `signoff` recorded in the sign-off of the mended RTL
 - `runs/project-checks.csv`: the figures of the project's own sign-off scripts in that sign-off
 - `signoff/pending`: every open sign-off item with its figure
