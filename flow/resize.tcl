@@ -149,6 +149,7 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
+set moves [dict create]
 dict for {name net} $data_nets {
     set before [net_slew $net]
     set inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
@@ -179,6 +180,43 @@ dict for {name net} $data_nets {
     }
     report_line [format "data net %s: %.1f ps, %.1f ps after resizing %s to %s" $name $before [net_slew $net] \
         $inst_name [get_property $inst ref_name]]
+
+    # Move a buffer that stands far from its loads halfway towards them
+    # Run F19 left a BUFx6f 30 to 55 um from all 52 loads of its net, whose
+    # far pins came out at 381 ps, and no size brought them under the limit.
+    # Moved next to the loads as a BUFx24, it put the long wire and its own
+    # large input on the NOR3xp33 that drives it (493 ps). Halfway between
+    # its driver and the loads, at its own size, it splits the wire in two.
+    # The new wires are routed again with the cell's other nets.
+    if {[net_slew $net] > $::env(RESIZE_DATA_TARGET) && [regexp {^BUF} $master]} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        set db_net [sta::sta_to_db_net $net]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        set upstream [[[$db_inst findITerm A] getNet] getFirstOutput]
+        lassign [$db_inst getLocation] x y
+        set centre_x [expr {$sum_x / $loads}]
+        set centre_y [expr {$sum_y / $loads}]
+        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {$upstream ne "NULL" && $distance > [dbu $::env(RESIZE_MOVE_DISTANCE)]} {
+            lassign [[$upstream getInst] getLocation] driver_x driver_y
+            set new_x [expr {round(($driver_x + $centre_x) / 2.0)}]
+            set new_y [expr {round(($driver_y + $centre_y) / 2.0)}]
+            replace_cell $inst $master
+            dict unset resized $inst_name
+            dict set moves $inst_name [list $new_x $new_y]
+            report_line [format "data net %s: %s kept as %s and moved %.1f um, halfway from its driver to the centre of its %d loads" \
+                $name $inst_name $master [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]] $loads]
+        }
+    }
 }
 report_limits "resized"
 report_clock_slew "resized"
@@ -243,6 +281,11 @@ report_slack "resized"
 set handle [open $out/12_resize_cells.tsv w]
 dict for {name change} $resized {
     puts $handle "$name\t[lindex $change 0]\t[lindex $change 1]"
+}
+close $handle
+set handle [open $out/12_resize_moves.tsv w]
+dict for {name location} $moves {
+    puts $handle "$name\t[lindex $location 0]\t[lindex $location 1]"
 }
 close $handle
 close $report_file

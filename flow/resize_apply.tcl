@@ -34,6 +34,28 @@ if {[llength $cells] != [dict size $resized]} {
     error "resize_apply: [dict size $resized] cells listed, [llength $cells] found"
 }
 
+# Move the buffers listed to the centres of their loads
+set handle [open $out/12_resize_moves.tsv]
+set placed_cells {}
+foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name x y
+    set inst "NULL"
+    foreach candidate [$block getInsts] {
+        if {[string map {\\ ""} [$candidate getName]] eq $name} {
+            set inst $candidate
+            break
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "resize_apply: no cell $name to move"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend placed_cells $inst
+}
+close $handle
+
 # Place the resized cells legally
 # A larger cell can overlap its neighbours, which the legalizer then moves.
 set locations [dict create]
@@ -58,7 +80,7 @@ dict for {name change} $resized {
 # The pins of a cell of another size lie elsewhere, so those nets are routed
 # again, along new guides, by eco/revb_guides.tcl and eco/revb_route.tcl.
 set reroute [dict create]
-set cells [concat $cells $moved]
+set cells [concat $cells $placed_cells $moved]
 foreach inst $cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
