@@ -181,16 +181,16 @@ clk_reg     FF      42.2 ps     36.6 to 46.5 ps       5.6 ps
 
 The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` at 900 MHz and 52.6 ps at 950 MHz in the functional mode), and 818 port registers on ``clk_core`` and 75 on ``clk_reg`` were held to it. The clock arrivals do not depend on the grade. The clock tree is frozen in rev B, so these figures hold for both revisions.
 
-Each SRAM clock pin hangs on the register tree through its own clock gate, and the tree is built so that the pin arrives near the register mean. The flow's final report of run F15 gives these arrivals at SS, against a register mean of 319.3 ps:
+Each SRAM clock pin hangs on the register tree through its own clock gate, and the tree is built so that the pin arrives near the register mean. The flow's final report of run F19 gives these arrivals at SS, against a register mean of 302.1 ps:
 
 =================================================  ==================  ================
 Macro clock pin                                    SS                  From the mean
 =================================================  ==================  ================
-filter bank 0 (``gen_bank[0]...u_macro/clk``)      316.4 ps            -2.9 ps
-filter bank 1                                      317.8 ps            -1.5 ps
-filter bank 2                                      327.8 ps            +8.5 ps
-filter bank 3                                      314.8 ps            -4.5 ps
-replay banks 0 to 3, read clock                    300.6 to 333.0 ps   -18.7 to +13.7 ps
+filter bank 0 (``gen_bank[0]...u_macro/clk``)      301.1 ps            -1.0 ps
+filter bank 1                                      303.2 ps            +1.1 ps
+filter bank 2                                      314.3 ps            +12.2 ps
+filter bank 3                                      291.2 ps            -10.9 ps
+replay banks 0 to 3, read clock                    278.3 to 305.7 ps   -23.8 to +3.6 ps
 =================================================  ==================  ================
 
 In release 1.0 filter bank 0's pin arrived at 417.8 ps against a mean of 311.9 ps, because its gate took a late leaf near it. The clock tree is frozen in rev B, so these figures hold for both revisions.
@@ -262,7 +262,7 @@ Scan and modes
 
 The block has two modes. In the functional mode (``func``) ``scan_en`` is 0, every flop takes its functional input and each clock gate follows its enable. In scan shift (``shift``) ``scan_en`` is 1, both clocks run at 10 ns, every chain shifts and every clock gate is forced on. Capture is timed by the functional mode.
 
-There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The table gives run F15's chains. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
+There are 9 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain ``n``. The table gives run F19's chains, which are F15's, since F19 starts from F15's placement. The flow stitches them by placement order and writes their order to ``build/flow/8_stitch_chains.json``, which rev B keeps unchanged.
 
 =======  ============  ======  ============================================
 Chain    Clock         Flops   First flop

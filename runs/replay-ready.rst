@@ -92,3 +92,26 @@ F19: the RTL of F15, the gate's clock pin delayed
 -------------------------------------------------
 
 Commit ``8c7688d`` returns to the RTL of ``6f091a3``, so synthesis gives F15's netlist (61,851 cells, 6,539.1 um2) and the placement is F15's. The replay output's clock gate keeps ``lsu_replay_ready`` on its enable. The tree stage's branch step now puts its buffer on the gate's clock pin, where the gate and its registers move later together and the gate's enable gains the same time, and global route repairs the worst endpoint again. The resize stage keeps the sizing of any slew driver.
+
+The tree stage gave the gate's clock pin one ``BUFx12_ASAP7_75t_L``, which moved the output data branch from -14.9 to -3.4 ps to +6.2 to +17.7 ps from the mean, and the port registers came within 15.2 ps of the mean, against 35.3 ps in F15. The enable path of the gate gained the same:
+
+.. code-block:: text
+
+   9_cts.rpt
+   branch u_replay_engine.out_clock: 214 registers, -14.9 to -3.4 ps from the mean, gate clock pin delayed by a buffer
+   port branch u_replay_engine.out_clock: 214 registers, +6.2 to +17.7 ps from the mean
+
+F19's routed database first read -67.3 ps and 37 pins over the slew limit, all on one net: a ``BUFx6f`` stood 30 to 55 um from its 52 loads, and its far pins read 381 ps. A ``BUFx24`` there still read 366 ps, and moved next to the loads as a ``BUFx24`` it put the long wire on the ``NOR3xp33`` that drives it (493 ps at its input, -41.9 ps of setup in the final report). The resize stage now keeps such a buffer at its size and moves it halfway from its driver to its loads (commit ``2eabd89``), and the stage and the final report were run again:
+
+==================  ==================  ==================================================
+Stage               F19                 Worst endpoint
+==================  ==================  ==================================================
+tree stage          -41.6 / -0.05 ns
+global route        -34.0 / -0.17 ns    window group 46's enable; the replay output gate's -21.3 ps
+routed, no swaps    -67.3 / -0.74 ns    window group 44's enable, through the slow net
+flavor stage        -60.2 / -0.19 ns    the same
+resize stage        -1.9 / -0.004 ns    ``flush_mask[79]_reg`` (estimate before the move and the new routes)
+final               +0.5 / 0            hold +4.6 ps at FF, no pin over the slew limit
+==================  ==================  ==================================================
+
+In the flow's final report, with each corner's reference register, ``lsu_replay_ready`` to the gate's enable has +27.6 ps at rev B's 950 MHz budget, where B7's database read -1.4 ps in the same session. F19 places 76,273 cells at 48.74% utilization with 5.5% SLVT, against 76,146, 48.71% and 4.8% in F15.

@@ -606,3 +606,27 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 8,784
      - 49.45%
      - `replay-ready.rst`
+   * - F18
+     - F17's placement, the branch buffer after the gate, repair of every endpoint at global route; stopped in the resize stage
+     - -61.2
+     - -0.12
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 147.0 x 220.9
+     - 78,568
+     - 
+     - 49.47%
+     - `replay-ready.rst`
+   * - F19
+     - the RTL of ``6f091a3`` and F15's placement, the branch buffer on the gate's clock pin, to GDS with the resize stage of ``2eabd89``
+     - +0.5
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0; resize 0
+     - 147.0 x 220.9
+     - 76,273
+     - 8,552
+     - 48.74%
+     - `replay-ready.rst`
