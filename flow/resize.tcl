@@ -221,13 +221,32 @@ dict for {name net} $data_nets {
 report_limits "resized"
 report_clock_slew "resized"
 
-# Upsize logic on the failing setup paths
-# The threshold-voltage stage has already given these cells their fastest
-# flavor. Each round takes the worst path and gives the one cell of it whose
-# next larger size gains most on that endpoint the larger size, until the
-# endpoint passes or no size gains.
+# Upsize logic on the setup paths under the margin
+# Each round takes the worst path and gives the one cell of it whose next
+# larger size, or faster flavor at its size, gains most on that endpoint
+# that size or flavor, until the endpoint has the margin or nothing gains.
+# The margin covers the difference between this session's extraction and
+# sign-off's: run F19's final report read +0.5 ps where signoff read -4.7 ps
+# on rob_flush_slot[5] into flush_mask[79]_reg, whose last cell the
+# threshold-voltage stage had left at LVT.
+proc faster_flavor {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base flavor]} {
+        return ""
+    }
+    set candidate ${base}_ASAP7_75t_SL
+    if {![llength [get_lib_cells -quiet */$candidate]]} {
+        return ""
+    }
+    foreach pattern $::env(ECO_DONT_USE) {
+        if {[string match $pattern $candidate]} {
+            return ""
+        }
+    }
+    return $candidate
+}
 for {set round 1} {$round <= $::env(RESIZE_SETUP_ROUNDS)} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay max -corner slow -slack_max $::env(RESIZE_SETUP_MARGIN) \
+        -group_path_count 1] 0]
     if {$path eq ""} break
     set endpoint [get_property $path endpoint]
     set start_slack [get_property $path slack]
@@ -246,18 +265,24 @@ for {set round 1} {$round <= $::env(RESIZE_SETUP_ROUNDS)} {incr round} {
         set master [get_property $inst ref_name]
         set sizes [family_sizes $master]
         set index [lsearch -exact $sizes $master]
-        if {$index < 0 || $index == [llength $sizes] - 1} continue
-        set candidate [lindex $sizes [expr {$index + 1}]]
-        replace_cell $inst $candidate
-        set slack [get_property $endpoint slack_max]
-        replace_cell $inst $master
-        if {$slack > $best_slack + 0.5} {
-            set best [list $inst $master $candidate]
-            set best_slack $slack
+        set candidates [list [faster_flavor $master]]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            lappend candidates [lindex $sizes [expr {$index + 1}]]
+        }
+        foreach candidate $candidates {
+            if {$candidate eq ""} continue
+            replace_cell $inst $candidate
+            set slack [get_property $endpoint slack_max]
+            replace_cell $inst $master
+            if {$slack > $best_slack + 0.5} {
+                set best [list $inst $master $candidate]
+                set best_slack $slack
+            }
         }
     }
     if {$best eq ""} {
-        report_line [format "setup round %d: %s at %.1f ps, no larger size gains" $round [get_full_name $endpoint] $start_slack]
+        report_line [format "setup round %d: %s at %.1f ps, no larger size or faster flavor gains" $round \
+            [get_full_name $endpoint] $start_slack]
         break
     }
     lassign $best inst master candidate
