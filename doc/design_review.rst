@@ -44,7 +44,7 @@ First round
      - An outline sized from synthesis area leaves the routed design above 48%.
      - serious
      - The outline is sized from the routed cell area. The first outline frozen with the RTL came from a projection of 8,800 um2 of routed cells and taps, and the routed runs held about 8,405 um2, so it was sized once more from that measured figure (core 147.042 x 220.860 um, die 34,084 um2 against the specification's limit of 34,100 um2).
-     - routed floorplan check, band 47 to 49%: 48.71% in run F15; the routed case ``outline_two_percent_large``, an outline 2% larger each way, which reads 46.82%; ``signoff``'s die-area goal
+     - routed floorplan check, band 47 to 49%: 48.74% in run F19; the routed case ``outline_two_percent_large``, an outline 2% larger each way, which reads 46.82%; ``signoff``'s die-area goal
    * - DR-7
      - A 9-bit youngest number makes retired ways look busy again, giving 4 to 7% full-set events.
      - moderate

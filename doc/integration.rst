@@ -3,7 +3,7 @@ Load-order checker integration notes
 
 The load-order checker is delivered as one hardened ASAP7 block, ``load_order_checker``, in two revisions that share one outline. Rev A is closed to the current port budgets. Rev B is an ECO on rev A's routed database that moves the snoop pins from the north edge to the east edge and is closed to the revised LSU and snoop budgets. Everything else is common to both, so you can reserve one slot in the core's floorplan and choose the revision when the top floorplan is approved. Each revision is one layout signed off in two speed grades, 900 MHz and 950 MHz, and you choose the grade by the timing views and constraints that you time it with. These notes tell you how to place the block, connect its supplies and clocks, and time it at the top. Ports, handshakes and registers are in the Load-order checker interface specification, and the design behind them in the Load-order checker specification.
 
-Unless a figure names another run, it comes from the sign-off of commit ``6f091a3``: run F15 for rev A and B7 for rev B (Run records, Repairs of events that meet at one edge). The pin positions are those of every run since the outline was fixed, because the pins and the outline did not change.
+Unless a figure names another run, it comes from the sign-off of commit ``ff79982``: run F19 for rev A and B8 for rev B (Run records, Replay ready at rev B's 950 MHz budget). The pin positions are those of every run since the outline was fixed, because the pins and the outline did not change.
 
 Views
 -----
@@ -152,14 +152,14 @@ fakeregfile_64x64    1.2 mW a bank   1.09 mW a bank   0.11 mW a bank
 ========================  ============================  ============================
 Figure                    900 MHz grade                 950 MHz grade
 ========================  ============================  ============================
-Power, workload at TT     28.68 mW, 14.81 mW of it in   30.04 mW, 15.33 mW of it in
+Power, workload at TT     28.71 mW, 14.81 mW of it in   30.06 mW, 15.33 mW of it in
                           the macros                    the macros
-Static drop, VDD          1.19% (8.35 mV)               1.25% (8.74 mV)
-Static drop, VSS          1.40% (9.82 mV), at the       1.46% (10.2 mV), at the
+Static drop, VDD          1.23% (8.62 mV)               1.29% (9.04 mV)
+Static drop, VSS          1.40% (9.83 mV), at the       1.46% (10.2 mV), at the
                           bottom filter SRAM            bottom filter SRAM
 ========================  ============================  ============================
 
-Each grade's power comes from the sustained workload run at that grade's clock. The figures are rev A's (F15), and rev B's are the same within 0.01 mW, since the two differ only in the snoop wires.
+Each grade's power comes from the sustained workload run at that grade's clock. The figures are rev A's (F19), and rev B's are the same within 0.01 mW, since the two differ only in the snoop wires.
 
 The specification's limit of 3% per rail holds for the block and the top together, because the two drops add. The top may therefore use about 1.7% on VDD and 1.5% on VSS at these feed points at the 950 MHz grade.
 
@@ -171,12 +171,12 @@ Clocks and resets
 ==========  ======  ==========  ====================  ============================
 Clock       Corner  Mean        Spread                Port registers from the mean
 ==========  ======  ==========  ====================  ============================
-clk_core    SS      319.3 ps    277.1 to 342.6 ps     42.2 ps at most
-clk_core    TT      239.2 ps                          29.8 ps
-clk_core    FF      194.5 ps    171.2 to 213.5 ps     23.2 ps
-clk_reg     SS      70.5 ps     64.1 to 76.2 ps       6.4 ps
-clk_reg     TT      52.0 ps                           5.7 ps
-clk_reg     FF      42.2 ps     36.6 to 46.5 ps       5.6 ps
+clk_core    SS      302.2 ps    260.7 to 330.3 ps     25.4 ps at most
+clk_core    TT      230.1 ps                          21.2 ps
+clk_core    FF      190.4 ps    168.5 to 209.3 ps     18.9 ps
+clk_reg     SS      70.9 ps     64.5 to 76.6 ps       6.4 ps
+clk_reg     TT      52.4 ps                           5.8 ps
+clk_reg     FF      42.5 ps     36.8 to 46.9 ps       5.6 ps
 ==========  ======  ==========  ====================  ============================
 
 The means and the port registers' distance from them are ``signoff``'s figures. The spread over all registers is the flow's final report, which times SS and FF only. ``signoff`` allows a port register at most 5% of the period from the mean (55.6 ps on ``clk_core`` at 900 MHz and 52.6 ps at 950 MHz in the functional mode), and 818 port registers on ``clk_core`` and 75 on ``clk_reg`` were held to it. The clock arrivals do not depend on the grade. The clock tree is frozen in rev B, so these figures hold for both revisions.
@@ -215,11 +215,11 @@ scan               4.0 ns        4.0 ns        4.0 ns        4.0 ns        ``sca
 
 Both grades of a revision are one layout, so you reserve one slot for the block and choose the grade by the views and constraints that you time it with.
 
-Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. ``lsu_replay_ready`` drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block, and the top must deliver it early in the cycle. Its setup slack at SS is +16.7 ps at rev B's 900 MHz budget and -4.1 ps at rev B's 950 MHz budget, which rev B misses, and rev A's budgets leave it 111 ps (900 MHz) and 105.2 ps (950 MHz) more. The rev B snoop inputs reach their registers across the top filter SRAM.
+Each output was timed with a load of 5 fF, and each input driven by ``BUFx4_ASAP7_75t_R``. In scan shift every port gets 40% of the 10 ns period. Every LSU and snoop input is registered at its pin, except ``lsu_replay_ready``, and every output comes from a register, through a reset gate for the ready and valid outputs. ``lsu_replay_ready`` drives the enable of the replay output's clock gate in the same cycle, so it has the least room inside the block, and the top must deliver it early in the cycle. The gate's clock pin has a buffer of its own, which sets the gate and its registers after the register mean. Its setup slack at SS is +36.0 ps at rev B's 900 MHz budget and +15.2 ps at rev B's 950 MHz budget, and rev A's budgets leave it 111 ps (900 MHz) and 105.2 ps (950 MHz) more. The rev B snoop inputs reach their registers across the top filter SRAM.
 
-The reset gates take ``rst_core_n`` and ``rst_reg_n`` directly, so those inputs reach the ready and valid outputs and ``reg_ack`` through combinational arcs, which the views' Liberty carries. Their bound of one period less each output's budget leaves the least room on ``lsu_ld_ready[1]``, 330.7 ps from the pin against 368.2 ps at rev B's 950 MHz budget, and on the rev B snoop ready outputs 437.6 ps against 526.0 ps (timing sessions at SS on F15 and B7).
+The reset gates take ``rst_core_n`` and ``rst_reg_n`` directly, so those inputs reach the ready and valid outputs and ``reg_ack`` through combinational arcs, which the views' Liberty carries. Their bound of one period less each output's budget leaves the least room on ``lsu_ld_ready[1]``, 338.7 ps from the pin against 368.2 ps at rev B's 950 MHz budget, and on the rev B snoop ready outputs 442.3 ps against 526.0 ps (``signoff``'s setup paths, and a timing session on its parasitics of B8, at SS).
 
-The block's worst setup slack at SS is +1.0 ps in rev A at 950 MHz, on replay bank 0's read enable, and -4.1 ps in rev B at 950 MHz, on the ``lsu_replay_ready`` path above. At 900 MHz they are +38.8 ps and +16.7 ps. The worst hold slack at FF is +2.4 ps in rev A and +2.9 ps in rev B at both grades. The README lists these as weaknesses, and rev B's miss at 950 MHz as open.
+The block's worst setup slack at SS is +4.8 ps in both revisions at 950 MHz, on replay bank 0's read enable. At 900 MHz it is +42.6 ps in rev A and +36.0 ps in rev B, on the ``lsu_replay_ready`` path above. The worst hold slack at FF is +4.6 ps in both revisions at both grades. The README lists these thin margins as weaknesses.
 
 The constraints hold these timing exceptions, all in ``constraints/common.sdc``, and no others.
 

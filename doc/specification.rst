@@ -326,7 +326,7 @@ snoop port, rev A           578.6 ps             611 ps               32.4 ps
 retire port                 631.2 ps             667 ps               35.8 ps
 ==========================  ===================  ===================  ==========
 
-Hold does not depend on the period, so both grades share their hold margins. The sign-off of the mended RTL (runs F15 and B7) shows these margins: rev A's worst setup slack is +1.0 ps at 950 MHz, on a register path to a replay macro, and +38.8 ps at 900 MHz, on the retire port path ``rob_flush_slot[5]``, which the margin above leaves at about +3 ps at 950 MHz. Rev B's worst is its ``lsu_replay_ready`` port path, at -4.1 ps at 950 MHz and +16.7 ps at 900 MHz.
+Hold does not depend on the period, so both grades share their hold margins. The sign-off of runs F19 and B8 shows these margins: the worst setup slack of both revisions at 950 MHz is +4.8 ps, on a register path to a replay macro's read enable. At 900 MHz rev A's worst is +42.6 ps, on the retire port path ``rob_flush_slot[5]``, and rev B's +36.0 ps, on its ``lsu_replay_ready`` port path, which keeps +15.2 ps at 950 MHz. The worst hold slack is +4.6 ps at FF in both revisions.
 
 Rev B
 -----

@@ -114,4 +114,36 @@ resize stage        -1.9 / -0.004 ns    ``flush_mask[79]_reg`` (estimate before 
 final               +0.5 / 0            hold +4.6 ps at FF, no pin over the slew limit
 ==================  ==================  ==================================================
 
-In the flow's final report, with each corner's reference register, ``lsu_replay_ready`` to the gate's enable has +27.6 ps at rev B's 950 MHz budget, where B7's database read -1.4 ps in the same session. F19 places 76,273 cells at 48.74% utilization with 5.5% SLVT, against 76,146, 48.71% and 4.8% in F15.
+``signoff`` read that database 4.7 ps short at rev A's 950 MHz grade, on ``rob_flush_slot[5]`` into ``flush_mask[79]_reg`` (7 of 15,165 endpoints, 12.3 ps in all), where the flow's extraction read +0.5 ps and the path's last cell was still LVT. The resize stage's setup rounds now work on every path under a margin of 8 ps, try the SLVT flavor of a cell at its size as well as its next size, and run up to 30 rounds (commit ``ff79982``). Run again, they reached +3.2 ps on their estimate in 30 rounds, mostly flavor swaps on the flush mask's decode, and one hold buffer on ``u_squash_select.match_q[25]_reg`` became SLVT. F19's final report then read +4.8 ps of setup at SS and +4.6 ps of hold at FF, with no pin over the slew limit.
+
+A timing session like the final report's, with each corner's reference register, read +27.6 ps on ``lsu_replay_ready`` to the gate's enable at rev B's 950 MHz budget on that first final database, where B7's database read -1.4 ps in the same session. F19 places 76,273 cells at 48.74% utilization, against 76,146 and 48.71% in F15.
+
+B8 and the sign-off
+-------------------
+
+B8 is rev B's ECO on F19's final database: the 96 snoop nets were routed again (85 violations after the first pass, none after the last), no pin was unreachable, the margin stage gave two hold buffers a slower flavor and the routed-database stage one cell a faster one, 3 cells in all. The flow read +4.8 ps of setup at SS and +4.6 ps of hold at FF at the grade's rev B budgets. A first attempt of B8's reroute was stopped by the kernel's out-of-memory killer while two sign-off runs shared the machine, and was run again with one.
+
+The steps of ``make signoff`` ran on F19 and B8 at commit ``ff79982`` in the working build folder, up to two ``signoff`` runs at a time, with ``--record``. Rev B at 950 MHz first failed its slack check only on the pending row, which no longer had a failure under it; the row was removed and the run repeated.
+
+.. code-block:: text
+
+   SIGNOFF PASS load_order_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS load_order_checker_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS load_order_checker_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS load_order_checker_revb_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+====================================  ============  ============  ============  ============  ============
+Figure                                F15 and B7    Rev A, 900    Rev A, 950    Rev B, 900    Rev B, 950
+====================================  ============  ============  ============  ============  ============
+setup at SS                           see below     +42.6 ps      +4.8 ps       +36.0 ps      +4.8 ps
+hold at FF                            +2.4, +2.9    +4.6 ps       +4.6 ps       +4.6 ps       +4.6 ps
+``lsu_replay_ready`` to the gate                                                +36.0 ps      +15.2 ps
+port registers from the mean, SS      42.2 ps       25.4 ps       25.4 ps       25.6 ps       25.6 ps
+power, workload at TT                 28.68 mW      28.71 mW      30.06 mW      28.71 mW      30.06 mW
+static drop, VSS                      1.40%         1.40%         1.46%         1.40%         1.46%
+placed cells                          76,146        76,273        76,273        76,273        76,273
+SLVT share                            4.8%          5.5%          5.5%          5.5%          5.5%
+utilization                           48.71%        48.74%        48.74%        48.74%        48.74%
+====================================  ============  ============  ============  ============  ============
+
+F15 and B7 gave +38.8 ps, +1.0 ps, +16.7 ps and -4.1 ps of setup in the same order. Rev B's worst path at 900 MHz is now ``lsu_replay_ready`` to the gate's enable, and at 950 MHz replay bank 0's read enable, as in rev A; the ready path's +15.2 ps at 950 MHz comes from a timing session with ``signoff``'s parasitics and constraints of B8. The worst hold path is a scan link of the window in every configuration. Every project script and bad case passed (``runs/project-checks.csv``).

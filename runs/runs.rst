@@ -619,12 +619,24 @@ Every run of the flow that decided something, newest last. Slack is setup at SS 
      - 49.47%
      - `replay-ready.rst`
    * - F19
-     - the RTL of ``6f091a3`` and F15's placement, the branch buffer on the gate's clock pin, to GDS with the resize stage of ``2eabd89``
-     - +0.5
+     - the RTL of ``6f091a3`` and F15's placement, the branch buffer on the gate's clock pin, to GDS with the resize stage of ``ff79982``
+     - +4.8
      - 0
      - +4.6 (FF)
      - 0
      - 0; resize 0
+     - 147.0 x 220.9
+     - 76,273
+     - 8,552
+     - 48.74%
+     - `replay-ready.rst`
+   * - B8
+     - rev B on F19 to GDS, no unreachable pins, two hold cells slower and one cell faster; SIGNOFF PASS at 900 and 950 MHz at ``ff79982``
+     - +4.8
+     - 0
+     - +4.6 (FF)
+     - 
+     - 85, 0
      - 147.0 x 220.9
      - 76,273
      - 8,552
