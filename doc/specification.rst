@@ -28,7 +28,7 @@ Event counters                8               32 bits each
 
 The depth is 192, the smallest allowed, because the window sets most of the size.
 
-The requirements estimate about 50,000 placed cells. That estimate is corrected here from the units' own sizes. Each unit synthesized alone at depth 256 (run S1) gives 47,234 cells for the window, about 184 an entry (15 state flops, the two-channel location compare, the early qualification and the update logic), and about 29,900 for the rest: 12,600 in the four filter banks, 5,800 in the intake lanes and crossbar, 4,200 in the squash select, 3,400 in the replay engine, 2,500 in the register file and port, and 1,300 in the snoop port and retire unit. At depth 192 the window loses 64 x 184 = 11,800 cells, which leaves about 65,300 by units. Flat synthesis shares logic across units, 4% below their sum in run S1 and 8% after the RTL's last revision at depth 256 (70,596 cells), so the plan is about 61,000 synthesized cells (61,314 measured for the frozen RTL and 61,851 after its repairs). Scan, the clock tree, and hold and setup repair then add about 22%, so the plan is about 75,000 placed cells, taps aside, as ``signoff`` counts them (74,662 in run F8 and 76,146 in run F15). The locked ceiling of 100,000 cells stands. At depth 256 the design placed at 96,572 cells (run P4).
+The requirements estimate about 50,000 placed cells. That estimate is corrected here from the units' own sizes. Each unit synthesized alone at depth 256 (run S1) gives 47,234 cells for the window, about 184 an entry (15 state flops, the two-channel location compare, the early qualification and the update logic), and about 29,900 for the rest: 12,600 in the four filter banks, 5,800 in the intake lanes and crossbar, 4,200 in the squash select, 3,400 in the replay engine, 2,500 in the register file and port, and 1,300 in the snoop port and retire unit. At depth 192 the window loses 64 x 184 = 11,800 cells, which leaves about 65,300 by units. Flat synthesis shares logic across units, 4% below their sum in run S1 and 8% after the RTL's last revision at depth 256 (70,596 cells), so the plan is about 61,000 synthesized cells (61,314 measured for the frozen RTL and 61,851 after its repairs). Scan, the clock tree, and hold and setup repair then add about 22%, so the plan is about 75,000 placed cells, taps aside, as ``signoff`` counts them (74,662 in run F8, 76,146 in run F15 and 76,273 in run F19). The locked ceiling of 100,000 cells stands. At depth 256 the design placed at 96,572 cells (run P4).
 
 A slot outside ``0`` to ``WINDOW_DEPTH-1`` is never valid. With ``WINDOW_DEPTH`` below 256 the replay banks use words 0 to ``WINDOW_DEPTH/4-1``, and ``WINDOW_DEPTH`` must then be a multiple of 4.
 
