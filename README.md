@@ -8,7 +8,7 @@ The load-order checker watches the load elements that a vector LSU performs out 
 
 The RTL changed after freeze to mend seven faults where two events meet at one edge or where the core reset crosses into `clk_reg`, each shown by a case of the bench run `test=races`, and to gate the ready and valid outputs by the reset pins, so that the reset-to-output bound is met and timed (`runs/race-repairs.rst`). Rev A was laid out again from that RTL at the 950 MHz grade (run F19), with three changes to the flow: the port budgets count from each corner's own reference register, as `signoff` counts them, the tree stage delays the clock pin of a clock gate whose port registers it clocks well ahead of the mean, which gives the `lsu_replay_ready` enable of the replay output's gate the time that it lacked, and the resize stage sizes any slew driver, moves a buffer that no size helps and sizes setup paths to a margin by size or flavor (`runs/replay-ready.rst`). Rev B was redone by its ECO on F19's database (run B8).
 
-The sign-off of commit `ff79982`, whose RTL, constraints and flow built F19 and B8, ran the steps of `make signoff` in the working build folder, up to two `signoff` runs at a time, with `--record`. Rev A and rev B each gave SIGNOFF PASS at 900 MHz and at 950 MHz, and every project script and bad case passed. `runs/signoff.csv` and `runs/project-checks.csv` hold the figures. `signoff/pending` is empty. CI from a fresh clone of `608d794` with an empty home folder passed in 13.5 minutes, and the later commits change the flow's stages after placement, the constraints, the records and the documents.
+The sign-off of commit `ff79982`, whose RTL, constraints and flow built F19 and B8, ran the steps of `make signoff` in the working build folder, up to two `signoff` runs at a time, with `--record`. Rev A and rev B each gave SIGNOFF PASS at 900 MHz and at 950 MHz, and every project script and bad case passed. `runs/signoff.csv` and `runs/project-checks.csv` hold the figures. `signoff/pending` is empty. CI from a fresh clone of `d5f2c41` with an empty home folder passed in 10.2 minutes on 14 cores (2.7 for lock, design, bench, coverage and mutants, 6.7 for the flow through placement with its checks, 0.8 for the four early sign-offs).
 
 The two SRAM models are locked with the specification's limits, and `signoff lock` passes. The testbench is the project's own, and the cases of `test=races` were added to it without changing any existing check.
 
